@@ -236,9 +236,10 @@ lines keep up. One 128-bit line a cycle carries 14 payload bytes a cycle on
 average, so a stream whose records average more than 14 bytes decodes at the
 line rate instead (for example, 18-byte state records at 14/18 = 0.78 records
 a cycle). A bitmask record takes one cycle for every four set bits, and at
-least one. A run of state records whose changed registers fall in one bank of
-eight (addresses equal modulo 8) in three or more successive records costs one
-extra cycle for every third such record.
+least one. The shadow's eight banks each do one read or one write a cycle,
+and a changed register needs both. In a run of successive state records that
+change registers of one bank (addresses equal modulo 8), the first two go at
+full rate, and each record from the third on costs one extra cycle.
 
 The sustained workload (see the testbench in ``doc/plan.rst``) gives at least
 3.2 indices a cycle. A chain fetches one chunk a memory round trip, so at a

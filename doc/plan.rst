@@ -62,7 +62,9 @@ signal                    function
 ``lite_hold_late``        ``cfg_clk`` flop of ``lite_hold``, no reset
 ``reset``                 ``clk`` flop of ``lite_hold``: the ``clk`` domain's
                           reset
-``port_hold``             ``rst_seen | reset``: blocks every ``clk`` port
+``port_hold``             ``rst_seen | lite_hold | reset``: blocks every
+                          ``clk`` port from the first edge that sees the
+                          reset until the domain leaves it
 ========================  ====================================================
 
 The AXI4-Lite ready signals are low while ``lite_hold`` or

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each of them worked
+concrete cases through it, and each fault below comes with its failing case.
+A second set of cases (S1 to S5) was found later by reading the plan against
+the requirements, with nothing run. The table keeps the result, and the last
+column names the test or run that covers each row. Bench runs are named as in
+``design.json`` (``case=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The call target's beat is written one cycle after it arrives, and the
+       burst's other three beats then hold the pair's single port, so the
+       target line reaches the aligner six cycles after the beat and the first
+       record decodes at seven or eight.
+     - high
+     - The R register is a leg of the context mux, so the awaited beat
+       reaches the aligner as it is written. Aligner reads have priority on a
+       pair, and a colliding beat waits in a one-line write buffer.
+     - ``case=branch`` prints ``target_record_cycles`` (limit 6) with targets
+       in each of the four beats. ``case=directed`` lands beats in the
+       active pair while it decodes.
+   * - R2
+     - A call to payload byte 46 whose first record is 18 bytes long needs
+       the next chunk, which is requested only when this chunk's tail lands,
+       so the record waits a round trip.
+     - high
+     - Pad records and the rule that the record at a call target ends in its
+       own chunk's payload. A target that breaks it ends the tile with error
+       ``TARGET``.
+     - ``case=errors`` (target crossing the tail), ``case=branch`` (targets
+       at the last legal offsets).
+   * - R3
+     - An end record at payload byte 40 of the last chunk leaves 16 bytes
+       after it, so a decoder that waits for a full window never decodes it
+       and every later tile hangs.
+     - high
+     - The decoder takes a record as soon as its own bytes are present, and
+       the aligner reports when the chain's last chunk is in. A chain that
+       ends short of a record ends the tile with ``CHAIN_END``.
+     - ``case=directed`` (end record in the last bytes), ``case=errors``
+       (no end record, chain ending mid-record).
+   * - R4
+     - With one state write a beat, a state record of four changed registers
+       holds twelve indices for four cycles, so the link falls to 1.7
+       indices a cycle.
+     - high
+     - A state beat carries a whole record: base address, change mask and
+       four words.
+     - ``case=workload`` (records with several changed registers, prints
+       ``indices_per_cycle``), ``case=directed`` (back-to-back records on one
+       bank).
+   * - R5
+     - A called segment's chain goes on past the return. The segment ring
+       fills and a second call hangs, or a late beat of the old segment lands
+       in the new one.
+     - high
+     - Returns and tile ends are reported to the prefetcher, which marks the
+       ring's reads stale and empties the ring. Stale beats are accepted and
+       dropped, and launch nothing.
+     - Read protocol model (``make model``), ``case=directed`` (two calls
+       into segments whose chains run past the return).
+   * - R6
+     - An error response on tile 3's second chunk launches a request from a
+       bad address and frees the context early, so tile 11 overwrites good
+       chunks that the decoder is about to read.
+     - high
+     - An error beat poisons its line and launches nothing. Only the decoder
+       ends a tile, and a context is free only after that and after all its
+       reads have returned.
+     - ``case=errors`` (error responses in mid-traffic, later tiles checked),
+       read protocol model.
+   * - R7
+     - A tile switch costs two or three cycles, so short tiles of eight
+       four-index records give 2.9 indices a cycle.
+     - medium
+     - A second line set in the aligner is loaded with the next context's
+       first lines while the mux is free.
+     - ``case=workload``, ``case=switch`` prints ``tile_switch_cycles``.
+   * - R8
+     - One line a cycle can't feed 17- and 18-byte records at one a cycle:
+       four-register state records decode at 0.78 records a cycle.
+     - high
+     - None to the format, which keeps four writes a record so the shadow's
+       four compares are used. The interface specification states both
+       rates.
+     - ``case=linebound`` prints ``line_bound_records_per_cycle``.
+   * - R9
+     - At a 100-cycle memory latency prefetch brings 4.4 bytes a cycle, about
+       1.9 indices a cycle with 2-byte deltas.
+     - medium
+     - The 3.2 figure is for resident chunks, as the requirement words it.
+       The fetch-bound figure is stated too.
+     - ``case=workload`` (goal 3.2) and ``case=slow`` prints
+       ``slow_indices_per_cycle``.
+   * - R10
+     - 208 to 220 pins on a 169 um west edge at 0.8 um pitch do not fit.
+     - medium
+     - Scan ports move to the north edge, and pins alternate between two
+       layers on every edge.
+     - Floorplan check in CI (pin sides) and the placed design.
+   * - R11
+     - Four parity errors in one ``clk`` cycle count once in a ``cfg_clk``
+       counter. With ``rst_n`` low and ``cfg_rst_n`` high a clear command is
+       taken and lost.
+     - medium
+     - Counters live in the ``clk`` domain and are read over timed paths.
+       The AXI4-Lite port holds its ready signals low while the ``clk``
+       domain is in reset and for one cycle after.
+     - ``case=reset`` (each reset alone, both ``cfg_clk`` phases, access in
+       the first cycle after), ``case=directed`` (several counter events in
+       one cycle).
+   * - S1
+     - A single generation bit repeats after call, return, call, so a late
+       read of the first segment's chain passes as the second's and its
+       records are decoded as the new segment's.
+     - high
+     - A stale bit in each read table entry replaces the generation bit. A
+       call or stop sets it on every entry of that ring, and drops a request
+       still waiting for AR.
+     - Read protocol model (the generation-bit variant fails as expected),
+       ``case=directed``.
+   * - S2
+     - A main slot whose last line the aligner has read is refilled during a
+       call's round trip, so the return decodes the new chunk's bytes.
+     - high
+     - A slot is released only when the decoder has taken the last payload
+       byte of its chunk, so the slot holding the return point stays
+       reserved during a call.
+     - ``case=directed`` (a tile over 48 chunks with a call whose return
+       point is in an early slot).
+   * - S3
+     - Three one-register state records change registers 0, 8 and 16 in
+       successive cycles. The second write finds bank 0's write-back buffer
+       full and has nowhere to go.
+     - high
+     - A full buffer's write takes the bank and the next record waits one
+       cycle. The interface specification states the cost.
+     - Shadow pipeline model (the variant without the stall fails as
+       expected), ``case=directed``.
+   * - S4
+     - The previous index after a bitmask record is undefined, so a decoder
+       and its model can agree and still differ from the binner.
+     - medium
+     - The stream format now says that the base becomes the previous index,
+       also for an empty mask.
+     - ``case=directed`` (bitmask then delta, empty mask), reference model.
+   * - S5
+     - With ``rst_n`` falling in the odd ``cfg_clk`` phase, a ``cfg_clk``
+       register still shows ready and a command is taken while the ``clk``
+       domain is in reset. Gating ready combinationally from the reset does
+       not meet timing.
+     - high
+     - The ready signals fall from a ``cfg_clk`` register first, and the
+       ``clk`` domain enters reset one ``clk`` edge after that register has
+       seen the request. Short ``rst_n`` pulses are stretched.
+     - ``case=reset`` (both phases, a one-cycle pulse, a write in the last
+       ``cfg_clk`` cycle before the reset).
