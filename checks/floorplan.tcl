@@ -1,0 +1,412 @@
+# Holds a placed tld DEF to the floorplan and scan rules: core size from
+# the 56% starting utilization, macro keep-outs and orientation, pin
+# edges and layers, signal layers and scan chains.
+#
+#   CHECK_DEF=build/flow/place/tld_placed.def \
+#   CHECK_SETTINGS=build/flow/floorplan/tld_floorplan.settings \
+#   FLOW_BUILD=build/flow openroad -no_init -exit checks/floorplan.tcl
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "floorplan: FAIL $message"
+  incr failures
+}
+proc pass {message} {
+  puts "floorplan: pass $message"
+}
+
+foreach name {CHECK_DEF CHECK_SETTINGS FLOW_BUILD} {
+  if {![info exists ::env($name)]} {
+    puts "floorplan: FAIL $name is not set"
+    exit 2
+  }
+}
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set lef_dir [file join [file normalize $::env(FLOW_BUILD)] platform lef]
+read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+foreach lef [glob [file join $lef_dir asap7sc7p5t_28_*.lef] [file join $lef_dir fake*.lef]] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set settings_file [open $::env(CHECK_SETTINGS)]
+set settings [dict create {*}[read $settings_file]]
+close $settings_file
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# Outline
+# The core must be the synthesized cells and the macros at 56%, 1.3 wide
+# to 1 tall, within the rounding to rows and sites.
+if {[dict get $settings utilization] != 0.56 || [dict get $settings aspect] != 1.3} {
+  fail "flow settings give utilization [dict get $settings utilization] and aspect [dict get $settings aspect]"
+}
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set expected [expr {([dict get $settings cell_area_um2] + [dict get $settings macro_area_um2]) / 0.56}]
+set ratio [expr {$core_width * $core_height / $expected}]
+set util [expr {56.0 / $ratio}]
+if {abs($ratio - 1) > 0.01} {
+  fail [format "core %.0f um2 for %.0f um2 expected (%.1f%% starting utilization)" \
+    [expr {$core_width * $core_height}] $expected $util]
+} else {
+  pass [format "core %.3f x %.3f um, %.1f%% starting utilization" $core_width $core_height $util]
+}
+if {abs($core_width / $core_height - 1.3) > 0.01} {
+  fail [format "core aspect %.3f, not 1.3" [expr {$core_width / $core_height}]]
+}
+
+# Macros
+set macros {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+  }
+}
+if {abs($macro_area - [dict get $settings macro_area_um2]) > 1.0} {
+  fail [format "macro area %.1f um2 differs from the floorplan's %.1f" $macro_area [dict get $settings macro_area_um2]]
+}
+set counts {}
+foreach inst $macros {
+  dict incr counts [[$inst getMaster] getName]
+}
+if {$counts ne [dict create fakeram_256x64 16 fakeram7_256x34 8] && \
+    $counts ne [dict create fakeram7_256x34 8 fakeram_256x64 16]} {
+  fail "macros are $counts, not 16 fakeram_256x64 and 8 fakeram7_256x34"
+}
+
+# Each macro's pins (the west edge of its LEF, so east when mirrored)
+# face a macro of the same row whose pins face back, across a channel.
+proc pin_side {inst} {
+  switch [$inst getOrient] {
+    R0 { return west }
+    MY { return east }
+    default { return "" }
+  }
+}
+set channel_least 8.0
+set channel_most 16.0
+foreach inst $macros {
+  set name [$inst getName]
+  set side [pin_side $inst]
+  if {$side eq ""} {
+    fail "$name is [$inst getOrient], so its pins run along no long edge facing a channel"
+    continue
+  }
+  set box [$inst getBBox]
+  set partner ""
+  set gap 1e9
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin]} continue
+    if {$side eq "west"} {
+      set distance [um [expr {[$box xMin] - [$other_box xMax]}]]
+    } else {
+      set distance [um [expr {[$other_box xMin] - [$box xMax]}]]
+    }
+    if {$distance >= 0 && $distance < $gap} {
+      set gap $distance
+      set partner $other
+    }
+  }
+  if {$partner eq ""} {
+    fail "$name faces its pins ($side) to no macro"
+  } elseif {[pin_side $partner] eq $side} {
+    fail "$name and [$partner getName] face the same way"
+  } elseif {$gap < $channel_least || $gap > $channel_most} {
+    fail [format "%s faces %s across %.2f um" $name [$partner getName] $gap]
+  }
+}
+if {$failures == 0} {
+  pass "[llength $macros] macros face their partners across pin channels"
+}
+
+# Keep-outs
+# No standard cell may come within the floorplan's halo of a macro.
+set halo [expr {round([dict get $settings macro_halo_um] * $dbu)}]
+if {$halo <= 0} {
+  fail "no macro halo in the floorplan settings"
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && \
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      if {$intruders < 5} {
+        fail "[$inst getName] lies within the keep-out of [$macro getName]"
+      }
+      incr intruders
+    }
+  }
+}
+if {$intruders == 0} {
+  pass [format "no cell within %.2f um of a macro" [um $halo]]
+} else {
+  fail "$intruders cells in macro keep-outs"
+}
+
+# Pins
+# North: m_axi_* and scan_*. West: tile_cmd_*, s_axil_*, cfg_*, clk and
+# rst_n. South: idx_* west of state_*, all in the west half. East: none.
+# Each edge uses two layers, about half its pins on each.
+proc expected_edge {name} {
+  foreach {pattern edge} {
+    m_axi_* north scan_* north
+    tile_cmd_* west s_axil_* west cfg_* west clk west rst_n west
+    idx_* south state_* south
+  } {
+    if {[string match $pattern $name]} { return $edge }
+  }
+  return none
+}
+set die [$block getDieArea]
+set edge_layers {}
+set idx_east 0
+set state_west 1e12
+set state_east 0
+set pin_faults 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "$name has no pin"
+    incr pin_faults
+    continue
+  }
+  set shape [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$shape getTechLayer] getName]
+  if {[$shape yMax] == [$die yMax]} {
+    set edge north
+  } elseif {[$shape yMin] == [$die yMin]} {
+    set edge south
+  } elseif {[$shape xMin] == [$die xMin]} {
+    set edge west
+  } else {
+    set edge east
+  }
+  if {$edge ne [expected_edge $name]} {
+    fail "$name is on the $edge edge, not [expected_edge $name]"
+    incr pin_faults
+  }
+  dict lappend edge_layers $edge $layer
+  set x [$shape xMin]
+  if {[string match idx_* $name]} { set idx_east [expr {max($idx_east, $x)}] }
+  if {[string match state_* $name]} {
+    set state_west [expr {min($state_west, $x)}]
+    set state_east [expr {max($state_east, $x)}]
+  }
+}
+if {$idx_east >= $state_west} {
+  fail "idx_* pins reach east of state_* pins"
+  incr pin_faults
+}
+if {$state_east > [$die xMax] / 2} {
+  fail "state_* pins reach beyond the centre of the south edge"
+  incr pin_faults
+}
+dict for {edge layers} $edge_layers {
+  set used [lsort -unique $layers]
+  if {[llength $used] != 2} {
+    fail "$edge pins use [llength $used] layers ($used), not two"
+    incr pin_faults
+    continue
+  }
+  set first [llength [lsearch -all $layers [lindex $used 0]]]
+  set share [expr {double($first) / [llength $layers]}]
+  if {$share < 0.4 || $share > 0.6} {
+    fail [format "%s pins are %.0f%% on %s" $edge [expr {100 * $share}] [lindex $used 0]]
+    incr pin_faults
+  }
+  foreach layer $used {
+    if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > 7} {
+      fail "$edge pins on $layer, above M7"
+      incr pin_faults
+    }
+  }
+}
+if {$pin_faults == 0} {
+  pass "pins by edge: [join [lmap {edge layers} $edge_layers { format "%s %d on %s" $edge [llength $layers] [lsort -unique $layers] }] {, }]"
+}
+
+# Signal layers
+# The flow routes signals on M1 to M7 only, and no signal wire may lie
+# above M7.
+set place_script [open [file join $project_dir flow place.tcl]]
+set text [read $place_script]
+close $place_script
+if {![regexp -line {^set_routing_layers -signal M(\d)-M(\d)} $text -> lowest highest]} {
+  fail "flow/place.tcl sets no signal routing layers"
+} elseif {$lowest < 1 || $highest > 7} {
+  fail "flow/place.tcl routes signals on M$lowest-M$highest"
+} else {
+  pass "signals routed on M$lowest-M$highest"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+      fail "[$net getName] has wire on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# Scan chains
+# Every flop is a scan flop on exactly one of 16 chains from scan_in[i]
+# to scan_out[i], and each chain has the flops of one clock only.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set source [$driver findITerm CLK]
+    if {$source eq "NULL"} { set source [$driver findITerm A] }
+    if {$source eq "NULL"} { return "" }
+    set net [$source getNet]
+  }
+  return ""
+}
+# Buffers and inverters, as repair leaves them (BUF, INV, HB, CKINVDC)
+proc is_repeater {master} {
+  if {[$master isSequential] || [$master isBlock]} { return 0 }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# Scan inputs and stages behind a net, through buffers and inverters
+proc scan_loads {net depth} {
+  set found {}
+  if {$net eq "NULL" || $depth > 16} { return $found }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found $inst
+    } elseif {[is_repeater [$inst getMaster]]} {
+      lappend found {*}[scan_loads [repeater_output $inst] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+proc reaches_port {net port depth} {
+  if {$net eq "NULL" || $depth > 16} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater [$inst getMaster]]} {
+      if {[reaches_port [repeater_output $inst] $port [expr {$depth + 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
+
+set on_chain {}
+set plain_flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$master getName]
+  if {[string match SDFH* $name]} {
+    incr scan_flops
+  } elseif {[string match DFF* $name]} {
+    incr plain_flops
+  }
+}
+if {$plain_flops > 0} {
+  fail "$plain_flops flops have no scan"
+}
+set chain_faults 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set input [$block findBTerm scan_in\[$chain\]]
+  if {$input eq "NULL"} {
+    fail "no port scan_in\[$chain\]"
+    incr chain_faults
+    continue
+  }
+  set net [$input getNet]
+  set length 0
+  set clocks {}
+  while {1} {
+    set next [scan_loads $net 0]
+    if {[llength $next] == 0} break
+    if {[llength $next] > 1} {
+      fail "chain $chain forks after $length flops"
+      incr chain_faults
+      break
+    }
+    set flop [lindex $next 0]
+    if {[dict exists $on_chain [$flop getName]]} {
+      fail "chain $chain meets [$flop getName] a second time"
+      incr chain_faults
+      break
+    }
+    dict set on_chain [$flop getName] $chain
+    dict set clocks [clock_root $flop] 1
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$length == 0} {
+    fail "chain $chain is empty"
+    incr chain_faults
+  } elseif {![reaches_port $net scan_out\[$chain\] 0]} {
+    fail "chain $chain does not end at scan_out\[$chain\]"
+    incr chain_faults
+  } elseif {[dict size $clocks] != 1 || [dict keys $clocks] eq ""} {
+    fail "chain $chain mixes clocks [dict keys $clocks]"
+    incr chain_faults
+  } else {
+    puts "floorplan: chain $chain, $length flops on [dict keys $clocks]"
+  }
+}
+if {[dict size $on_chain] != $scan_flops} {
+  fail "[expr {$scan_flops - [dict size $on_chain]}] of $scan_flops scan flops are on no chain"
+} elseif {$chain_faults == 0} {
+  pass "$scan_flops scan flops on 16 chains"
+}
+
+if {$failures > 0} {
+  puts "floorplan: $failures failures"
+  exit 1
+}
+puts "floorplan: all rules hold"

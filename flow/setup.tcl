@@ -1,0 +1,63 @@
+# Run-time platform for tld: ASAP7 without the withdrawn fakeram_256x128
+
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir [file normalize $::env(FLOW_BUILD)]
+} else {
+  set build_dir [file join $project_dir build flow]
+}
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set kit_dir $::env(PLATFORM_DIR)
+} else {
+  set kit_dir [file join $::env(FLOW_HOME) platforms asap7]
+}
+set platform_dir [file join $build_dir platform]
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib]
+file mkdir $lef_dir $lib_dir
+
+set withdrawn_macro fakeram_256x128
+set macro_masters {fakeram_256x64 fakeram7_256x34}
+
+# Run-time copy
+# Only the views named here are copied, and never the withdrawn macro's,
+# so that nothing later in the flow can pick it up.
+proc platform_file {folder name} {
+  global kit_dir platform_dir withdrawn_macro
+  if {[string match ${withdrawn_macro}* $name]} {
+    error "$name belongs to the withdrawn macro"
+  }
+  set copy [file join $platform_dir [lindex [file split $folder] 0] $name]
+  if {![file exists $copy]} {
+    file copy [file join $kit_dir $folder $name] $copy
+  }
+  return $copy
+}
+
+# LEF
+set tech_lef [platform_file lef asap7_tech_1x_201209.lef]
+set cell_lefs [lmap tag {L R SL} { platform_file lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set macro_lefs [lmap name $macro_masters { platform_file lef $name.lef }]
+
+# Liberty by corner, LVT, RVT and SLVT together
+proc corner_libs {corner} {
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files [platform_file lib/NLDM asap7sc7p5t_${family}_${vt}_${corner}_nldm_${release}.lib.gz]
+    }
+    lappend files [platform_file lib/NLDM asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+  }
+  return $files
+}
+set slow_libs [corner_libs SS]
+set macro_libs [lmap name $macro_masters { platform_file lib/NLDM $name.lib }]
+
+set rc_script [platform_file . setRC.tcl]
+
+# Timing views
+# The cell libraries come first, since the first one read sets the time
+# unit (ps) and the macros' own is ns.
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
