@@ -253,8 +253,9 @@ With no other traffic, and with ``m_axi_arready``, ``idx_ready`` and
 figure                     measured at the ports                      limit
 =========================  =========================================  =====
 branch request cycles      from the edge that accepts the R beat       5
-                           completing a call record to the edge that
-                           accepts the target's AR request
+                           completing a call record, with no record
+                           ahead of the call left to decode, to the
+                           edge that accepts the target's AR request
 target record cycles       from the edge that accepts the R beat       6
                            holding the target's first record to the
                            edge that accepts that record's first
@@ -322,7 +323,8 @@ sees it.
 
 **cfg_rst_n alone** resets the configuration port and ``IRQ_ENABLE``, and
 lowers ``cfg_irq``. Decoding, the counters and ``ERROR`` go on untouched.
-While ``cfg_rst_n`` is low the port's ready and valid signals are low. A
+From the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low, the port's
+ready and valid signals are low, and a transfer at that edge is dropped. A
 command half taken when the reset arrives is dropped, and no command is
 issued by the reset itself.
 
