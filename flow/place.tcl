@@ -58,6 +58,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 save_stage placed
+write_verilog [file join $stage_dir tld_placed.v]
 
 # Timing at SS
 estimate_parasitics -placement
@@ -105,3 +106,17 @@ puts $summary [format "cell_area_um2 %.1f" $area]
 puts $summary [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 close $summary
 report_design_area
+
+# Constraint coverage
+# Every endpoint must be timed: an unclocked register or an input or
+# output without a delay stops the flow here.
+with_output_to_variable setup_report {
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+}
+set setup_file [open [file join $stage_dir tld_placed_check_setup.rpt] w]
+puts $setup_file $setup_report
+close $setup_file
+if {[regexp {[A-Za-z]} $setup_report]} {
+  puts $setup_report
+  error "check_setup reports unconstrained or unclocked endpoints"
+}

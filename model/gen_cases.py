@@ -910,6 +910,8 @@ def make_directed():
 
 def main():
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        folder = sys.argv[2]
     os.makedirs(folder, exist_ok=True)
     makers = [make_workload, make_branch, make_reset, make_errors, make_backpressure,
               make_clear, make_directed, make_switch, make_line_bound, make_slow]
