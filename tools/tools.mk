@@ -39,3 +39,11 @@ endef
 
 # Four-state simulation
 FOUR_STATE_SIM ?= poppy sim
+
+# The machine's own tools: a missing one fails here, not later.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(firstword $(SYNTHESIS_TOOL)) $(firstword $(LAYOUT_TOOL)) $(firstword $(PICTURE_TOOL)) \
+	  $(firstword $(FOUR_STATE_SIM)) eqcheck signoff verilator; do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed" >&2; exit 1; }; \
+	done
