@@ -81,8 +81,7 @@ module tld_csr #(
   assign port_hold = rst_seen | lite_hold | reset;
 
   // write channel
-  // Ready and valid fall with cfg_rst_n itself, so no transfer completes
-  // at an edge where the port is being reset.
+  logic        port_reset;
   logic        port_open;
   logic        write_address_held;
   logic        write_data_held;
@@ -95,7 +94,13 @@ module tld_csr #(
   logic [31:0] write_value;
   logic        write_response;
 
-  assign port_open = cfg_rst_n & ~lite_hold & ~lite_hold_late;
+  // A flop, not cfg_rst_n itself, closes the port, because a path from one
+  // configuration pin to another does not fit the pin budgets.
+  always_ff @(posedge cfg_clk) begin
+    port_reset <= ~cfg_rst_n;
+  end
+
+  assign port_open = ~port_reset & ~lite_hold & ~lite_hold_late;
   assign s_axil_awready = port_open & ~write_address_held & ~write_response;
   assign s_axil_wready = port_open & ~write_data_held & ~write_response;
   assign write_address_take = s_axil_awvalid & s_axil_awready;
@@ -125,7 +130,7 @@ module tld_csr #(
     end
   end
 
-  assign s_axil_bvalid = write_response & cfg_rst_n;
+  assign s_axil_bvalid = write_response;
   assign s_axil_bresp = 2'b00;
 
   // cfg_clk registers and command pulses
@@ -250,7 +255,7 @@ module tld_csr #(
     end
   end
 
-  assign s_axil_rvalid = read_response & cfg_rst_n;
+  assign s_axil_rvalid = read_response;
   assign s_axil_rresp = 2'b00;
 
 endmodule

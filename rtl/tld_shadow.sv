@@ -1,8 +1,8 @@
 // State shadow. Register r lives in bank r mod 8 at row r / 8 as {parity,
-// valid, value}. A record reads its banks at the edge that takes it, compares
-// in the next cycle and writes the changed registers back, either at once or
-// through a one-entry buffer per bank when a newer record reads that bank.
-// Every compared record enters the output queue, whose head either offers a
+// valid, value}. A record reads its banks at the edge that takes it and is
+// compared in the next cycle, and each changed register is written back at
+// once, or through the bank's one-entry buffer when a newer record reads the
+// bank. Every compared record enters the output queue, whose head offers a
 // state beat or, when nothing changed, resolves at once.
 module tld_shadow #(
   parameter int QUEUE_DEPTH = 4
