@@ -39,3 +39,9 @@ cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
 	diff -r tests/cases build/cases
+
+# The README's picture, from the latest layout picture
+LAYOUT_PICTURE ?= $(PLACED_PICTURE)
+.PHONY: readme-picture
+readme-picture: $(LAYOUT_PICTURE)
+	convert $(LAYOUT_PICTURE) -resize 560x -colors 64 -strip doc/tld_layout.png
