@@ -1,6 +1,9 @@
 # Tool calls of the tld flow: synthesis by gatesyn, layout by laypnr,
 # pictures by openroad
 
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
 SYNTHESIS_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 PICTURE_TOOL ?= openroad
@@ -47,3 +50,5 @@ tools-check:
 	  $(firstword $(FOUR_STATE_SIM)) eqcheck signoff verilator; do \
 	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed" >&2; exit 1; }; \
 	done
+
+endif
