@@ -42,7 +42,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 
 read_sdc -read_dir /opt/signoff [file join $project_dir constraints tld_func.sdc]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages [file join $report_dir stages]
 
 report_results > [file join $report_dir synth_results.rpt]
 report_cell_usage > [file join $report_dir synth_cells.rpt]
