@@ -11,6 +11,8 @@ SIGNOFF_JOBS ?= 4
 CONFIG := signoff/tld.toml
 
 include flow/flow.mk
+include tools/equiv.mk
+include checks/scan_shift.mk
 include tb/bench.mk
 include model/model.mk
 
@@ -27,7 +29,7 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci-checks: place cases-check
+ci-checks: place cases-check scan-check
 	checks/constraint_log.sh $(BUILD_DIR)/synth/synth.log $(BUILD_DIR)/floorplan/floorplan.log $(BUILD_DIR)/place/place.log
 	checks/withdrawn_macro.sh $(SYNTH_NETLIST) $(PLACED_DEF) $(PLACED_DB)
 	checks/slvt_share $(PLACED_DEF)
