@@ -908,13 +908,182 @@ def make_directed():
     return case
 
 
+def dense_record(rng):
+    """Mostly empty bitmasks, which move the previous index and emit nothing."""
+    if rng.random() < 0.7:
+        return bitmask_record(rng.randint(-(1 << 20), 1 << 20), 0, 2, rng.getrandbits(4))
+    code = rng.choice([0, 1, 2])
+    return delta_record([random_delta(rng, code) for _ in range(4)], code, rng.getrandbits(4))
+
+
+def dense_chain(case, chunks, lead=(), calls=(), offset=0, closing=END):
+    """A chain of at least this many chunks; calls maps a chunk to a target."""
+    rng = case.rng
+    chain = Chain(case.image, offset)
+    chain.start = chain.address()
+    for record in lead:
+        chain.put(record)
+    placed = set()
+    while len(chain.chunks) < chunks:
+        where = len(chain.chunks)
+        if where in calls and where not in placed:
+            chain.put(call_record(calls[where]))
+            placed.add(where)
+        chain.put(dense_record(rng))
+    chain.put(branch(closing, rng.getrandbits(4)))
+    chain.finish()
+    return chain
+
+
+def first_index_from(case, tile, chunk):
+    """Item of the first delta record of a tile from this chunk on."""
+    notes = [note for note in case.model.notes if note.tile == tile and not note.segment]
+    here = [k for k, note in enumerate(notes) if note.start & ~63 == chunk][0]
+    return [note.first_item for note in notes[here:] if note.header >> 6 == 0][0]
+
+
+def index_lead(rng, count):
+    return [delta_record([rng.randint(-64, 63) for _ in range(rng.randint(1, 4))], 0)
+            for _ in range(count)]
+
+
+def make_rings():
+    case = Case("rings", 21)
+    rng = case.rng
+    short = [dense_chain(case, 3, offset=rng.randrange(0, 38), closing=RETURN).start
+             for _ in range(3)]
+    long_segment = dense_chain(case, 25, lead=index_lead(rng, 2), offset=20, closing=RETURN)
+
+    # Every context's main ring wraps. The index link is held while all eight
+    # fill their rings, and again a third of the way into each tile, so that
+    # the prefetcher refills released slots while later ones are still unread.
+    case.config(latency=(15, 25), arready=40, watchdog=80000)
+    case.wait(300)
+    chains = []
+    for k in range(8):
+        calls = {2 + k: short[k % 3], 30: long_segment.start, 50: short[(k + 1) % 3]}
+        chains.append(dense_chain(case, 66, lead=index_lead(rng, 5), calls=calls))
+    case.op(OP_HOLD_INDEX, 1)
+    case.issue([chain.start for chain in chains])
+    case.wait(2000)
+    case.op(OP_HOLD_INDEX, 0)
+    for chain, (_, tile) in zip(chains, case.commands[-8:]):
+        case.op(OP_WAIT_OUT, first_index_from(case, tile, chain.chunks[16]))
+        case.op(OP_HOLD_INDEX, 1)
+        case.wait(600)
+        case.op(OP_HOLD_INDEX, 0)
+    case.wait_out()
+
+    # Each context fills its segment ring behind a held index link, on
+    # segments that end just below, at and above the ring's 16 slots.
+    case.config(latency=(10, 20), arready=60, watchdog=80000)
+    for k in range(8):
+        segment = dense_chain(case, 14 + k, lead=index_lead(rng, 6), offset=rng.randrange(0, 38),
+                              closing=RETURN).start
+        tile = case.tile_list(index_lead(rng, 1) + [call_record(segment)] + index_lead(rng, 2)
+                              + [call_record(segment)] + index_lead(rng, 2))
+        case.op(OP_HOLD_INDEX, 1)
+        case.issue([tile])
+        case.wait(900)
+        case.op(OP_HOLD_INDEX, 0)
+        case.wait_out()
+
+    # Calls while the read address channel is congested, so that a call's
+    # request waits behind other chains after an earlier segment.
+    case.config(latency=(4, 8), arready=10, watchdog=80000)
+    segments = [dense_chain(case, rng.randint(1, 4), offset=rng.randrange(0, 38),
+                            closing=RETURN).start for _ in range(4)]
+    tiles = []
+    for _ in range(16):
+        records = index_lead(rng, 2)
+        for _ in range(4):
+            records.append(call_record(rng.choice(segments)))
+            records += [dense_record(rng) for _ in range(rng.randint(1, 12))]
+        tiles.append(case.tile_list(records))
+    case.issue(tiles)
+    case.wait_out()
+    case.wait(200)
+    case.check_csrs()
+    return case
+
+
+def make_order():
+    case = Case("order", 22)
+    rng = case.rng
+    values = iter(range(0x5EED0000, 0x5EEE0000, 7))
+
+    def fresh(count):
+        return [next(values) for _ in range(count)]
+
+    # Write-back forwarding by row: two back-to-back records of one bank
+    # whose rows differ in one bit, both to registers still cleared and with
+    # equal values, so both must be sent.
+    used = set()
+    records = []
+    for order in (0, 1):
+        for bit in range(8):
+            for bank in range(8):
+                while True:
+                    row = rng.randrange(256) & ~(1 << bit)
+                    pair = [8 * (row | (1 << bit)) + bank, 8 * row + bank]
+                    if not used & set(pair):
+                        break
+                used.update(pair)
+                value = rng.getrandbits(32)
+                if order:
+                    pair.reverse()
+                records += [state_record(pair[0], [value]), state_record(pair[1], [value])]
+    records.append(delta_record([1], 0))
+    case.config(latency=(10, 10), watchdog=20000)
+    case.wait(300)
+    case.issue([case.tile_list(records, offset=0)])
+    case.wait_out()
+
+    # Fill the program-order queue with both links held, for every order of
+    # three index beats and four changed state records.
+    kinds = []
+    for indices in range(128):
+        if bin(indices).count("1") == 3:
+            kinds.append(["I" if indices >> k & 1 else "S" for k in range(7)])
+    for pattern in kinds:
+        records = []
+        for kind in pattern + ["S", "I", "S", "I"]:
+            if kind == "I":
+                records += index_lead(rng, 1)
+            else:
+                count = rng.randint(1, 4)
+                records.append(state_record(rng.randrange(2048), fresh(count)))
+        case.config(latency=(10, 10), state_ready=0, watchdog=20000)
+        case.op(OP_HOLD_INDEX, 1)
+        case.issue([case.tile_list(records)])
+        case.wait(120)
+        case.config(latency=(10, 10), watchdog=20000)
+        case.op(OP_HOLD_INDEX, 0)
+        case.wait_out()
+
+    # The shadow's output queue fills behind a held state link.
+    for run in (5, 8, 12):
+        records = index_lead(rng, 1)
+        records += [state_record(rng.randrange(2048), fresh(rng.randint(1, 4))) for _ in range(run)]
+        records += index_lead(rng, 2)
+        case.config(latency=(10, 10), state_ready=0, watchdog=20000)
+        case.issue([case.tile_list(records)])
+        case.wait(150)
+        case.config(latency=(10, 10), watchdog=20000)
+        case.wait_out()
+    case.wait(100)
+    case.check_csrs()
+    return case
+
+
 def main():
     folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     if len(sys.argv) == 3 and sys.argv[1] == "--out":
         folder = sys.argv[2]
     os.makedirs(folder, exist_ok=True)
     makers = [make_workload, make_branch, make_reset, make_errors, make_backpressure,
-              make_clear, make_directed, make_switch, make_line_bound, make_slow]
+              make_clear, make_directed, make_switch, make_line_bound, make_slow, make_rings,
+              make_order]
     for make in makers:
         case = make()
         case.write_files(folder)
