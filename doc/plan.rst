@@ -108,6 +108,16 @@ return, call sequence would make a one-bit generation repeat while an old
 read is still out. A context is free when its tile has ended and it has no
 valid entry.
 
+A slot is reserved, and its line-valid bits cleared, when its request is
+loaded into the AR register, so one slot clear a cycle is enough and it lands
+before any beat can. A read table entry is allocated at the same time. A stop
+marks such an entry stale and the request still issues, since AXI does not
+let ``m_axi_arvalid`` fall before the handshake. When a stop and a beat of the
+same ring meet in one cycle, the stop wins over both the line-valid bit and
+any request that the beat's tail would queue. Only the tail beat's own error
+response stops a chain. An error on another beat poisons that line alone,
+since a tile may start past it and never need it.
+
 ``slot_release`` from the aligner frees one slot, oldest first, when the
 decoder has taken the last payload byte of that slot's chunk. A main slot
 holding a call's return point is not released before the return, since the
@@ -149,7 +159,13 @@ unmatched_beat         out    one-cycle pulse for the counter and ``ERROR``
 =====================  =====  ================================================
 
 ``m_axi_rready`` is a register output, low while ``port_hold`` or any
-``buffer_full`` will be high in the next cycle.
+``buffer_full`` will be high in the next cycle. Because it is registered, a
+beat can still arrive while a write buffer is full and the aligner reads that
+pair. The beat then stays in the R register (the chunk buffer's
+``beat_held``), which is safe because the R register changes only on a
+handshake and ``m_axi_rready`` is low while any write buffer is full. The
+ring clear has two flags, ``ring_clear_main`` and ``ring_clear_segment``,
+because a tile end clears both rings at once.
 
 Chunk buffer (``tld_chunk_buffer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,9 +210,22 @@ next edge. Tails are read there for the last flag and dropped. The queue
 presents a 32-byte window at the record start with a count of valid bytes
 and a flag that says the chain has ended, so no more bytes will come.
 
-The second line set is loaded with the next context's first lines while the
-active context does not need the mux, so a tile switch costs no cycle beyond
-the end record.
+The byte queue holds 64 bytes. A line from a read or from the R register is
+placed at the queue's byte count (so a tile start or call target can begin in
+the middle of a line) and the queue is then shifted by the record length.
+There is no separate line register: read data goes straight into the queue at
+the edge after the read. The active set reads while its bytes and the line
+arriving in this cycle leave room for one more line.
+
+The second line set holds up to 48 bytes of the next context. It reads in
+every cycle in which the active set does not ask for the port, including the
+cycles in which the active queue is full, and it is swapped in at the edge
+that takes the end record. So a tile switch costs no cycle beyond the end
+record. A pair whose write buffer holds a beat gets the port for a cycle, so
+the R channel is not held up. The aligner also follows ``slot_clear`` and
+``buffer_full``, and takes ``advance_end`` (the tile ends at this edge) from
+the decoder's stage 0. A call switches the aligner one edge after the call
+is taken, and the decoder takes nothing in that cycle.
 
 =====================  =====  ================================================
 port                   dir    meaning
@@ -249,8 +278,15 @@ taken by the shadow at t+1, whose banks sample their addresses at that same
 edge, and its beat reaches the state output register at t+2. Both paths have
 the same length, so the order rule costs no cycles.
 
-An order queue holds one entry a beat-producing record in decode order: index
-or state. The head decides which link may offer its beat. ``state_resolved``
+Stage 0 adds the deltas in pairs, stage 1 finishes the prefix sums and finds
+four set bits of a bitmask a cycle, and stage 2 adds the previous index. The
+index output register has a two-entry spill ring behind it, and its clock is
+gated by the late ``idx_ready`` alone. Errors are checked in this order:
+start offset, header byte read error, reserved code, nested call, return,
+target crossing, other byte read error, target offset, chain end.
+
+An order queue of eight entries holds one entry a beat-producing record in
+decode order: index or state. The head decides which link may offer its beat. ``state_resolved``
 from the shadow pops a state entry, whether its beat was taken or it found no
 change.
 
@@ -305,15 +341,25 @@ sweep_active           out
 parity_errors[2:0]     out    parity errors found this cycle
 =====================  =====  ================================================
 
-The shadow's output queue has room for every record in flight, so it never
-stops a record that it has taken.
+The shadow's output queue has four entries and room for every record in
+flight, so it never stops a record that it has taken. Every compared record
+enters it, and an unchanged head resolves at once. The lookup order of a read
+is the compare stage's changed write, then the write-back buffer, then the
+bank. ``state_record_ready`` falls only when a bank's buffer is full, the
+offered record reads that bank, and the record in compare writes it, which
+holds a record for at most one cycle. The sweep starts at the edge after
+``clear_shadow``. Records in flight have already read their banks, so they
+compare against the old contents and send their beats.
 
 Configuration (``tld_csr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The AXI4-Lite slave and ``IRQ_ENABLE`` are on ``cfg_clk``. The counters,
 ``ERROR`` and the command edge detectors are on ``clk``, and are read over
-ordinary timed paths, since the two clocks are related.
+ordinary timed paths, since the two clocks are related. A write takes effect
+at the edge of the last of its AW and W handshakes, and the next write waits
+until B is taken. A flop of ``~cfg_rst_n`` closes the port, because a path
+from one configuration pin to another can't meet the 1,100 ps budgets.
 
 Clocks
 ------
@@ -324,3 +370,80 @@ same origin and timed together. Scan shift runs both at 10 ns. Paths from
 ``cfg_clk`` to ``clk`` have 1.25 ns, and so do paths from ``clk`` to
 ``cfg_clk``, because a ``clk`` edge falls half-way through each ``cfg_clk``
 cycle.
+
+Floorplan
+---------
+
+The outline follows from the trial synthesis (run 001). The synthesized
+cells take 7,204 um2 and the macros 14,236 um2, so 56% starting utilization
+gives a core of 38,286 um2. At 1.3 wide to 1 tall, rounded to rows (0.27 um)
+and sites (0.054 um), that is a core of 223.2 x 171.7 um, and with a margin of
+2.16 um on each side a die of 227.6 x 176.0 um. The core's corner sits on a
+2.16 um step, the least common multiple of the row height and the M4 track
+pitch, so that every macro placed on the step lands on a row with its pins on
+track.
+
+Every macro has its pins on the west edge of its LEF, in M4. The two macros
+of a pair face each other across a pin channel: the west one is mirrored (MY)
+and the east one is not (R0). Pairs of different contexts abut back to back,
+where no pins are. Each row ends flush with the east edge.
+
+==================  =========================  ==========  =================
+row                 contents                   bottom (um)  length (um)
+==================  =========================  ==========  =================
+upper buffer row    contexts 0 to 3, 12 um      112.3       8 x 16.72 + 4 x 12
+                    channels                                = 181.8
+lower buffer row    contexts 4 to 7             54.0        181.8
+shadow row          banks 0 to 7, 10 um         0 (flush    8 x 8.93 + 4 x 10
+                    channels                    south)      = 111.4
+==================  =========================  ==========  =================
+
+The buffer macros are 42 um tall, so the channel between the buffer rows is
+16.3 um, the gap above the shadow banks 12 um, and the north strip 17.4 um.
+The north strip holds the prefetcher, the R register and the AR issue under
+the fabric pins. The channel between the buffer rows carries the write data
+from the north and the context mux's output to the aligner and decoder, which
+fill the west and south-west of the core under the channel's exit. Rows are
+cut 1.08 um clear of every macro, and taps stand every 25 um.
+
+Pins sit on the edges that the interfaces name: ``m_axi_*`` and ``scan_*`` on
+the north, ``tile_cmd_*``, ``s_axil_*``, ``cfg_*``, ``clk`` and ``rst_n`` on the
+west, ``idx_*`` on the west part of the south edge and ``state_*`` in its
+centre. The east edge carries none. Pins alternate between two layers on every
+edge (the south edge holds 296 pins).
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, sparse straps
+on M5 (10.8 um pitch), M6 and M7, and 1.6 um straps on M8 and M9 at 21.6 um,
+which are the block's supply pins where the chip's grid lands. Narrow M5
+straps at 4.32 um cross each macro's M4 supply bars.
+
+Clock trees
+-----------
+
+``clk`` reaches 10,230 sinks through about 510 buffers in up to seven levels,
+with a register latency of about 240 ps at SS. ``cfg_clk`` has 79 registers,
+and buffers at its root bring its mean arrival to ``clk``'s, because the two
+clocks exchange data every cycle. The SRAM clock pins are taken off the clock
+net before the tree is built and put back behind a buffer of their own on the
+input net of the nearest leaf whose loads are all registers, so each macro is
+clocked about when the registers beside it are (run 002).
+
+Budgets
+-------
+
+Setup budgets are at SS with 5% OCV, 10% on the macros and 35 ps of
+uncertainty. The figures measured so far are in the run records.
+
+==================  ==============================  ===========================
+path                budget                          basis
+==================  ==============================  ===========================
+line read           under 600 ps of 1,250           macro clock-to-output 218 ps
+                                                    plus 10%, wire, context mux
+record-length loop  under 700 ps                    header table, fit check,
+                                                    queue shift
+shadow compare      under 700 ps                    macro output, 34-bit
+                                                    compare, write enable
+port inputs         1,250 less the port budget       625 ps north, 500 ps west,
+                                                    450 ps south
+hold into macros    50 ps at every corner           the macros' Liberty
+==================  ==============================  ===========================
