@@ -133,13 +133,12 @@ module tld_aligner #(
   logic                    active_wants;
   logic [4:0]              preload_incoming;
   logic                    preload_wants;
-  logic [2:0]              candidate_context;
-  logic [7:0]              candidate_line;
-  logic [255:0]            candidate_valid_lines;
-  logic [255:0]            candidate_error_lines;
-  logic                    candidate_full;
-  logic                    candidate_ready;
-  logic                    candidate_error;
+  logic [7:0]              active_line;
+  logic [7:0]              preload_line;
+  logic                    active_ready;
+  logic                    active_line_error;
+  logic                    preload_ready;
+  logic                    preload_line_error;
   logic                    bypass;
   logic                    fetch_active;
   logic                    fetch_preload;
@@ -213,8 +212,11 @@ module tld_aligner #(
 
   // Read choice
   // The active set reads while its bytes, with the line that arrives in this
-  // cycle, leave room for one more line. The preload set reads only when the
-  // active set fetches nothing.
+  // cycle, leave room for one more line. The preload set reads whenever the
+  // active set does not ask for the port, which includes the cycles in which
+  // the active queue is full. It must not wait for the active chain to end,
+  // because a last chunk that holds little more than the end record keeps the
+  // active set fetching at the decoder's pace until the end record itself.
   assign load_context = live ? context_after(active) : active;
   assign active_fetching = live & ~fetch_ended & ~offset_error;
   assign pending_bytes = (pending_tail ? 5'd8 : 5'd16) - {1'b0, pending_skip};
@@ -226,40 +228,51 @@ module tld_aligner #(
   assign preload_wants = preload_started & ~preload_ended & ~preload_offset_error
                        & ({1'b0, preload_bytes} + {2'b00, preload_incoming} <= 7'd32);
 
-  assign candidate_context = active_fetching ? active : load_context;
-  assign candidate_line = active_fetching ? {fetch_slot, fetch_beat} : {preload_slot, preload_beat};
+  assign active_line = {fetch_slot, fetch_beat};
+  assign preload_line = {preload_slot, preload_beat};
 
+  // Each set looks up its own line, so neither lookup waits for the choice.
+  // The preload set holds at most 48 bytes and never reads past slot 1, so
+  // its lookup covers the first eight lines only. A pair whose write buffer
+  // holds a beat gets the port for a cycle, since the R channel waits on
+  // that buffer.
   always_comb begin
-    candidate_valid_lines = '0;
-    candidate_error_lines = '0;
-    candidate_full = 1'b0;
+    active_ready = 1'b0;
+    active_line_error = 1'b0;
+    preload_ready = 1'b0;
+    preload_line_error = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (candidate_context == 3'(c)) begin
-        candidate_valid_lines = line_valid[c];
-        candidate_error_lines = line_error[c];
-        candidate_full = buffer_full[c];
+      if (active == 3'(c)) begin
+        active_ready = line_valid[c][active_line] & ~buffer_full[c];
+        active_line_error = line_error[c][active_line];
+      end
+      if (load_context == 3'(c)) begin
+        preload_ready = line_valid[c][preload_line[2:0]] & ~buffer_full[c];
+        preload_line_error = line_error[c][preload_line[2:0]];
       end
     end
   end
 
-  // A pair whose write buffer holds a beat gets the port for a cycle, since
-  // the R channel waits on that buffer.
-  assign candidate_ready = candidate_valid_lines[candidate_line] & ~candidate_full;
-  assign candidate_error = candidate_error_lines[candidate_line];
-
-  // A live beat in the R register is a fresh copy even of a stale slot.
-  assign bypass = active_fetching & active_room & ~pending_valid & beat_valid
-                & (beat_context == active) & (beat_line == {fetch_slot, fetch_beat});
-  assign fetch_active = active_wants & ~bypass & candidate_ready;
-  assign fetch_preload = ~active_fetching & preload_wants & candidate_ready;
-
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      read_valid[c] = (fetch_active | fetch_preload) & (candidate_context == 3'(c));
+  // The preload lookup relies on this bound.
+  always_ff @(posedge clk) begin
+    if (~reset & preload_started) begin
+      assert (preload_slot <= 6'd1);
     end
   end
 
-  assign read_line = candidate_line;
+  // A live beat in the R register is a fresh copy even of a stale slot.
+  assign bypass = active_fetching & active_room & ~pending_valid & beat_valid
+                & (beat_context == active) & (beat_line == active_line);
+  assign fetch_active = active_wants & ~bypass & active_ready;
+  assign fetch_preload = ~active_wants & preload_wants & preload_ready;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      read_valid[c] = (fetch_active & (active == 3'(c))) | (fetch_preload & (load_context == 3'(c)));
+    end
+  end
+
+  assign read_line = active_wants ? active_line : preload_line;
 
   // Arrival
   // A read that passed the chain's last tail is dropped on arrival. Only the
@@ -529,9 +542,9 @@ module tld_aligner #(
   always_ff @(posedge clk) begin
     pending_preload <= fetch_preload & ~swap;
     pending_context <= read_valid;
-    pending_tail <= candidate_line[1:0] == 2'd3;
-    pending_skip <= active_fetching ? fetch_skip : preload_skip;
-    pending_error <= candidate_error;
+    pending_tail <= read_line[1:0] == 2'd3;
+    pending_skip <= active_wants ? fetch_skip : preload_skip;
+    pending_error <= active_wants ? active_line_error : preload_line_error;
   end
 
   // Slot release
