@@ -96,14 +96,17 @@ proc compare_names {a b} {
 
 # Each pair faces its pins (west edge of the LEF, M4) into a channel
 # between the two: the west macro is mirrored (MY), the east one is R0.
-# Pairs abut back to back, and each row ends flush with the east edge.
+# Pairs stand back to back 0.54 um apart, and each row ends flush with the
+# east edge. The macro width rounds up to whole sites, and abutted pairs
+# then left 0.02 um between their M4 shapes, which breaks M4 spacing.
 proc place_row {pairs channel bottom} {
   global core_right site_width
   set master [[lindex $pairs 0 0] getMaster]
   set width [expr {$site_width * ceil([um [$master getWidth]] / $site_width - 1e-6)}]
   set channel [expr {$site_width * round($channel / $site_width)}]
-  set pitch [expr {2 * $width + $channel}]
-  set x [expr {$core_right - [llength $pairs] * $pitch}]
+  set pair_gap [expr {10 * $site_width}]
+  set pitch [expr {2 * $width + $channel + $pair_gap}]
+  set x [expr {$core_right - [llength $pairs] * $pitch + $pair_gap}]
   foreach pair $pairs {
     lassign $pair west east
     place_macro -macro_name [$west getName] -location [list $x $bottom] -orientation MY -exact

@@ -1,6 +1,9 @@
-# tld flow: synthesis, floorplan and placement
+# tld flow: synthesis, floorplan, placement, clock trees, routing, final
+# layout and hand-off views
 #
 #   make -f flow/flow.mk place
+#   make -f flow/flow.mk final
+#   make -f flow/flow.mk handoff
 #
 # Each stage is redone when the content of its inputs changes: a stamp
 # holds their hashes and is rewritten only when these differ.
@@ -23,12 +26,51 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan/tld_floorplan.odb
 PLACED_DB := $(BUILD_DIR)/place/tld_placed.odb
 PLACED_DEF := $(BUILD_DIR)/place/tld_placed.def
 PLACED_PICTURE := $(BUILD_DIR)/place/tld_placed.png
+CTS_DB := $(BUILD_DIR)/cts/tld_cts.odb
+CTS_DEF := $(BUILD_DIR)/cts/tld_cts.def
+ROUTED_DB := $(BUILD_DIR)/route/tld_routed.odb
+ROUTED_DEF := $(BUILD_DIR)/route/tld_routed.def
+GLOBAL_PICTURE := $(BUILD_DIR)/route/tld_global.png
+FINAL_DB := $(BUILD_DIR)/final/tld_final.odb
+FINAL_DEF := $(BUILD_DIR)/final/tld_final.def
+FINAL_NETLIST := $(BUILD_DIR)/final/tld_final.v
+FINAL_GDS := $(BUILD_DIR)/final/tld_final.gds
+HANDOFF_DIR := $(abspath $(BUILD_DIR)/../handoff)
+VIEW_CORNERS := SS FF TT
+VIEW_MODES := func shift
+HANDOFF_VIEWS := $(foreach view,$(VIEW_CORNERS),$(HANDOFF_DIR)/tld_$(view).lib) \
+  $(foreach view,$(VIEW_MODES),$(HANDOFF_DIR)/tld_$(view).sdc)
 
-.PHONY: synth floorplan place picture clean_flow FORCE
+# Cell layouts for the GDS
+# The SRAM macros have no layout and stay black boxes.
+KIT_LEFS := $(addprefix $(BUILD_DIR)/platform/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x64.lef fakeram7_256x34.lef)
+KIT_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+KIT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fakeram*
+
+# GDS merge by KLayout's Python module
+# $(1): DEF, $(2): GDS, $(3): log
+GDS_PYTHON ?= python3
+define run_gds_merge
+	@mkdir -p $(dir $(2))
+	$(GDS_PYTHON) $(PROJECT_DIR)/flow/gds_merge.py --def $(1) --top $(DESIGN_TOP) --tech $(KIT_LAYERS) \
+	  --lef $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(2) > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }
+	@cat $(3)
+endef
+
+.PHONY: synth floorplan place picture cts route final handoff clean_flow FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DB) $(PLACED_PICTURE)
 picture: $(PLACED_PICTURE)
+cts: $(CTS_DB)
+route: $(ROUTED_DB) $(GLOBAL_PICTURE)
+final: $(FINAL_DB) $(FINAL_GDS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/tld.gds
 
 # Content stamps
 # $(1): input files, $(2): settings that count too
@@ -47,6 +89,21 @@ $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 $(STAMP_DIR)/place.sha: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,place.tcl scan.tcl),$(TOOL_VERSIONS))
 
+$(STAMP_DIR)/cts.sha: $(PLACED_DB) FORCE
+	$(call stamp,$(PLACED_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,cts.tcl stage.tcl),$(TOOL_VERSIONS))
+
+$(STAMP_DIR)/route.sha: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,route.tcl stage.tcl),$(TOOL_VERSIONS))
+
+$(STAMP_DIR)/final.sha: $(ROUTED_DB) FORCE
+	$(call stamp,$(ROUTED_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,finish.tcl stage.tcl),$(TOOL_VERSIONS))
+
+$(STAMP_DIR)/gds.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(PROJECT_DIR)/flow/gds_merge.py $(KIT_LAYERS) $(KIT_GDS),$(GDS_ALLOW_EMPTY))
+
+$(STAMP_DIR)/handoff.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(SETUP) $(SDC_FILES) $(PROJECT_DIR)/flow/views.tcl,$(TOOL_VERSIONS))
+
 # Stages
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	$(call run_synthesis,$@,$(BUILD_DIR)/synth/synth.log)
@@ -61,5 +118,36 @@ $(PLACED_DB) $(PLACED_DEF) &: $(STAMP_DIR)/place.sha
 $(PLACED_PICTURE): $(PLACED_DEF) $(PROJECT_DIR)/flow/picture.tcl
 	$(call run_picture,$<,$@)
 
+$(CTS_DB) $(CTS_DEF) &: $(STAMP_DIR)/cts.sha
+	$(call run_layout,flow/cts.tcl,$(BUILD_DIR)/cts/cts.log)
+	@cat $(BUILD_DIR)/cts/tld_cts_summary.txt
+
+$(ROUTED_DB) $(ROUTED_DEF) &: $(STAMP_DIR)/route.sha
+	$(call run_layout,flow/route.tcl,$(BUILD_DIR)/route/route.log)
+	@cat $(BUILD_DIR)/route/tld_repaired_summary.txt $(BUILD_DIR)/route/tld_route_checks.txt
+
+$(GLOBAL_PICTURE): $(ROUTED_DB) $(PROJECT_DIR)/flow/picture.tcl
+	$(call run_picture,$(BUILD_DIR)/route/tld_global.def,$@)
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMP_DIR)/final.sha
+	$(call run_layout,flow/finish.tcl,$(BUILD_DIR)/final/final.log)
+	@cat $(BUILD_DIR)/final/tld_final_summary.txt
+
+$(FINAL_GDS): $(STAMP_DIR)/gds.sha
+	$(call run_gds_merge,$(FINAL_DEF),$@,$(BUILD_DIR)/final/gds.log)
+
+# Hand-off views, one session a corner or mode
+$(HANDOFF_DIR)/tld_%.lib $(HANDOFF_DIR)/tld_%.sdc: export VIEW = $*
+$(HANDOFF_DIR)/tld_%.lib: $(STAMP_DIR)/handoff.sha
+	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/views/views_$*.log)
+
+$(HANDOFF_DIR)/tld_%.sdc: $(STAMP_DIR)/handoff.sha
+	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/views/views_$*.log)
+
+$(HANDOFF_DIR)/tld.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
 clean_flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(STAMP_DIR)
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/route \
+	  $(BUILD_DIR)/final $(BUILD_DIR)/views $(HANDOFF_DIR) $(STAMP_DIR)

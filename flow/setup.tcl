@@ -29,7 +29,12 @@ proc platform_file {folder name} {
   }
   set copy [file join $platform_dir [lindex [file split $folder] 0] $name]
   if {![file exists $copy]} {
-    file copy [file join $kit_dir $folder $name] $copy
+    # Some views are links to a later release: copy what they point to.
+    set source [file join $kit_dir $folder $name]
+    while {[file type $source] eq "link"} {
+      set source [file join [file dirname $source] [file readlink $source]]
+    }
+    file copy $source $copy
   }
   return $copy
 }
@@ -55,9 +60,34 @@ set macro_libs [lmap name $macro_masters { platform_file lib/NLDM $name.lib }]
 
 set rc_script [platform_file . setRC.tcl]
 
+# Cells without logic
+# Each threshold's cells need fill of their own implant beside them, so
+# decaps and fillers come in all three flavours.
+set tap_master TAPCELL_ASAP7_75t_R
+set fill_masters {}
+foreach flavour {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavour
+  }
+}
+
 # Timing views
 # The cell libraries come first, since the first one read sets the time
-# unit (ps) and the macros' own is ns.
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty $lib
+# unit (ps) and the macros' own is ns. A stage that times several corners
+# lists the kit's corner tags (SS, FF, TT) in timing_corners before it
+# sources this file. The macros have one typical view, read at each corner.
+if {![info exists timing_corners]} {
+  set timing_corners {}
+}
+if {[llength $timing_corners] == 0} {
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }

@@ -1,0 +1,189 @@
+# tld clock trees and timing repair at the slow and fast corners
+
+set timing_corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+set_thread_count $::env(FLOW_THREADS)
+
+set stage_dir [file join $build_dir cts]
+file mkdir $stage_dir
+
+read_db [file join $build_dir place tld_placed.odb]
+read_sdc [file join $project_dir constraints tld_func.sdc]
+source $rc_script
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um. The trees are routed
+# on M4 to M7, so they are estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# Macro clock pins
+# The tree builder would give the 24 SRAMs a tree of their own, clocked
+# well before the registers that they exchange data with. Their clock
+# pins are taken off before the tree is built and hung on the register
+# tree afterwards.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  lappend macro_clock_pins [list $pin [$net getName]]
+  $pin disconnect
+}
+
+# Trees
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Each macro's clock pin gets a buffer of its own on the net that feeds
+# the nearest leaf buffer of its clock, so that it is clocked about when
+# the registers around it are. The macro pin (25 fF) weighs like some 40
+# flop clock pins, so the leaves keep the loads that the tree builder
+# sized them for.
+proc clock_pin_location {pin} {
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    lassign [[$pin getInst] getLocation] x y
+  }
+  list $x $y
+}
+
+# Port that clocks a buffer through the tree, or nothing behind a gate
+proc clock_source {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc leaf_buffers {source} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]
+          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+    if {$registers > 0 && $others == 0 && [clock_source $inst] eq $source} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+set leaves_of {}
+set index 0
+foreach entry $macro_clock_pins {
+  lassign $entry pin source
+  if {![dict exists $leaves_of $source]} {
+    dict set leaves_of $source [leaf_buffers $source]
+  }
+  lassign [clock_pin_location $pin] x y
+  set nearest ""
+  set best 0
+  foreach leaf [dict get $leaves_of $source] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer on $source for [[$pin getInst] getName]"
+  }
+  $pin connect [[$nearest findITerm A] getNet]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list [[$pin getInst] getName]/clk] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkmacro_$index -net_name clkmacro_net_$index
+  incr index
+}
+puts "cts: $index macro clock pins hung on the register tree"
+
+read_tree_constraints
+estimate_parasitics -placement
+
+# Balance cfg_clk to clk
+# The two clocks exchange data every cycle, and cfg_clk's 79 registers get
+# a far shorter tree. Buffers at its root bring its mean arrival to clk's,
+# one at a time, at SS.
+set target [mean_clock_arrival clk SS]
+set delay_count 0
+while {1} {
+  set gap [expr {$target - [mean_clock_arrival cfg_clk SS]}]
+  if {$gap < 8 || $delay_count >= 24} break
+  insert_buffer -net cfg_clk -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name cfg_clk_delay_$delay_count -net_name cfg_clk_delay_net_$delay_count
+  incr delay_count
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers on cfg_clk, mean arrival %.1f ps against %.1f ps for clk" \
+  $delay_count [mean_clock_arrival cfg_clk SS] $target]
+if {$gap > 20} {
+  error "cfg_clk stays [format %.1f $gap] ps ahead of clk"
+}
+detailed_placement
+save_stage tree
+
+# The port budgets follow the balanced trees.
+read_tree_constraints
+estimate_parasitics -placement
+set report [file join $stage_dir tld_cts_tree.rpt]
+report_clock_latency -corner SS -digits 1 > $report
+report_clock_latency -corner FF -digits 1 >> $report
+report_clock_skew -setup -corner SS -digits 1 >> $report
+report_clock_skew -hold -corner FF -digits 1 >> $report
+write_summary [file join $stage_dir tld_tree_summary.txt] SS {SS FF}
+
+# Repair
+# Setup first at SS, then hold at both corners with a small margin kept
+# for the routed wires.
+keep_port_buffers
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage cts
+
+# Timing at SS and FF
+estimate_parasitics -placement
+set report [file join $stage_dir tld_cts_timing.rpt]
+report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -corner SS -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $report
+report_clock_latency -corner SS -digits 1 >> $report
+report_clock_latency -corner FF -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_summary [file join $stage_dir tld_cts_summary.txt] SS {SS FF}
+report_design_area
