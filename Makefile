@@ -42,8 +42,28 @@ cases-check:
 	python3 model/gen_cases.py --out build/cases
 	diff -r tests/cases build/cases
 
-# The README's picture, from the latest layout picture
-LAYOUT_PICTURE ?= $(PLACED_PICTURE)
+# The README's picture, from the routed layout
+FINAL_PICTURE := $(BUILD_DIR)/final/tld_final.png
+LAYOUT_PICTURE ?= $(FINAL_PICTURE)
+
+$(FINAL_PICTURE): $(FINAL_DEF) $(PROJECT_DIR)/flow/picture.tcl
+	$(call run_picture,$<,$@)
+
 .PHONY: readme-picture
 readme-picture: $(LAYOUT_PICTURE)
 	convert $(LAYOUT_PICTURE) -resize 560x -colors 64 -strip doc/tld_layout.png
+
+# Sign-off: every stage from a clean checkout to GDS and the hand-off
+# views, the project's own checks on the final layout, then the whole run
+.PHONY: signoff own-checks
+signoff: final handoff own-checks
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+own-checks: final xcheck
+	checks/constraint_log.sh $(BUILD_DIR)/synth/synth.log $(BUILD_DIR)/floorplan/floorplan.log $(BUILD_DIR)/place/place.log
+	checks/withdrawn_macro.sh $(SYNTH_NETLIST) $(PLACED_DEF) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	checks/slvt_share $(FINAL_DEF)
+	env CHECK_DEF=$(FINAL_DEF) CHECK_SETTINGS=$(BUILD_DIR)/floorplan/tld_floorplan.settings FLOW_BUILD=$(BUILD_DIR) \
+	  openroad -no_init -exit checks/floorplan.tcl
+	checks/clock_tree.py $(BUILD_DIR)/final/tld_final_summary.txt
+	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_DIR=$(BUILD_DIR)/scan_check_final

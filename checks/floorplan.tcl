@@ -254,17 +254,23 @@ if {![regexp -line {^set_routing_layers -signal M(\d)-M(\d)} $text -> lowest hig
 } else {
   pass "signals routed on M$lowest-M$highest"
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-      fail "[$net getName] has wire on [[$shape getTechLayer] getName]"
-      break
-    }
+# Routed signal wires, if any, are read from the DEF's NETS section, since
+# supply straps on M8 and M9 lie in SPECIALNETS.
+set def_file [open $::env(CHECK_DEF)]
+set in_nets 0
+set high_wires 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets && [regexp {(ROUTED|NEW) M(8|9) } $line]} {
+    incr high_wires
   }
+}
+close $def_file
+if {$high_wires > 0} {
+  fail "$high_wires signal wire segments on M8 or M9"
 }
 
 # Scan chains

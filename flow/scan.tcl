@@ -187,8 +187,10 @@ proc buffer_scan_enable {} {
     set next {}
     set index 0
     foreach group [split_by_location $loads $scan_enable_fanout] {
+      # Buffer and net names differ, since a Verilog netlist can't give an
+      # instance and a wire one name.
       set name scan_enable_${level}_$index
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       set sum_x 0
       set sum_y 0
