@@ -374,11 +374,12 @@ cycle.
 Floorplan
 ---------
 
-The outline follows from the trial synthesis (run 001). The synthesized
-cells take 7,204 um2 and the macros 14,236 um2, so 56% starting utilization
-gives a core of 38,286 um2. At 1.3 wide to 1 tall, rounded to rows (0.27 um)
-and sites (0.054 um), that is a core of 223.2 x 171.7 um, and with a margin of
-2.16 um on each side a die of 227.6 x 176.0 um. The core's corner sits on a
+The outline follows from the synthesis of the frozen RTL (run 005). The
+synthesized cells take 7,150 um2 and the macros 14,236 um2, so 56% starting
+utilization gives a core of 38,190 um2. At 1.3 wide to 1 tall, rounded to
+rows (0.27 um) and sites (0.054 um), that is a core of 222.9 x 171.45 um
+(38,218 um2), and with a margin of 2.16 um on each side a die of 227.2 x
+175.8 um (39,941 um2). The trial netlist of run 001 gave 223.2 x 171.7 um. The core's corner sits on a
 2.16 um step, the least common multiple of the row height and the M4 track
 pitch, so that every macro placed on the step lands on a row with its pins on
 track.
@@ -391,15 +392,17 @@ where no pins are. Each row ends flush with the east edge.
 ==================  =========================  ==========  =================
 row                 contents                   bottom (um)  length (um)
 ==================  =========================  ==========  =================
-upper buffer row    contexts 0 to 3, 12 um      112.3       8 x 16.72 + 4 x 12
-                    channels                                = 181.8
-lower buffer row    contexts 4 to 7             54.0        181.8
-shadow row          banks 0 to 7, 10 um         0 (flush    8 x 8.93 + 4 x 10
-                    channels                    south)      = 111.4
+upper buffer row    contexts 0 to 3, 12 um      112.3       8 x 16.74 + 4 x 12
+                    channels                                + 3 x 0.54 = 183.5
+lower buffer row    contexts 4 to 7             54.0        183.5
+shadow row          banks 0 to 7, 10 um         0 (flush    8 x 8.96 + 4 x 10
+                    channels                    south)      + 3 x 0.54 = 113.3
 ==================  =========================  ==========  =================
 
 The buffer macros are 42 um tall, so the channel between the buffer rows is
-16.3 um, the gap above the shadow banks 12 um, and the north strip 17.4 um.
+16.3 um, the gap above the shadow banks 12 um, and the north strip 19.3 um.
+Back-to-back pairs stand 0.54 um apart, since the macro width rounds up to
+whole sites and abutted pairs left 0.02 um between their M4 shapes.
 The north strip holds the prefetcher, the R register and the AR issue under
 the fabric pins. The channel between the buffer rows carries the write data
 from the north and the context mux's output to the aligner and decoder, which
