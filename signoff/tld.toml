@@ -37,8 +37,23 @@ reason = "every read is a 64-byte WRAP burst of four 16-byte beats"
 
 [[allow]]
 what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]"]
+reason = "a burst starts on a 16-byte beat, so the byte address bits are 0"
+
+[[allow]]
+what = "constant_output"
 names = ["s_axil_bresp*", "s_axil_rresp*"]
 reason = "every configuration access is answered OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, and an access always takes the whole word"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register has a bit above bit 8"
 
 [[allow]]
 what = "unread_input"
