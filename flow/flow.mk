@@ -70,7 +70,7 @@ picture: $(PLACED_PICTURE)
 cts: $(CTS_DB)
 route: $(ROUTED_DB) $(GLOBAL_PICTURE)
 final: $(FINAL_DB) $(FINAL_GDS)
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/tld.gds
+handoff: $(HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/tld,.gds .def .odb .spef _final.v)
 
 # Content stamps
 # $(1): input files, $(2): settings that count too
@@ -147,6 +147,14 @@ $(HANDOFF_DIR)/tld_%.sdc: $(STAMP_DIR)/handoff.sha
 $(HANDOFF_DIR)/tld.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Routed database, DEF, parasitics and netlist as the final stage left them
+$(HANDOFF_DIR)/tld.def $(HANDOFF_DIR)/tld.odb $(HANDOFF_DIR)/tld.spef $(HANDOFF_DIR)/tld_final.v &: $(FINAL_DB)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DEF) $(HANDOFF_DIR)/tld.def
+	cp $(FINAL_DB) $(HANDOFF_DIR)/tld.odb
+	cp $(BUILD_DIR)/final/tld_final.spef $(HANDOFF_DIR)/tld.spef
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/tld_final.v
 
 clean_flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/place $(BUILD_DIR)/cts $(BUILD_DIR)/route \
