@@ -3,3 +3,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 002,2026-12-20,7ef5103,cts,1.2,0.0,10.0,,,8772.7,"clk and cfg_clk trees, 9 root buffers bring cfg_clk to clk's mean arrival, SRAM clock pins on the register tree, 3079 hold buffers; placement estimates at SS and FF"
 003,2026-12-20,7ef5103,route,16.9,0.0,7.7,0,9,8941.3,"global routes repaired at SS and FF, fill in three thresholds, 9 router markers in the gaps between abutted macros (M4); extracted; sign-off slack +24.0 ps setup, +7.8 ps hold"
 004,2026-12-20,4204417,final,40.9,0.0,7.7,0,9,8958.0,"state_ready buffer put back and port buffers kept dont_touch; sign-off electrical 13/13 and slack 36/36 (+35.3 ps setup, +7.7 ps hold)"
+005,2026-12-20,033b1a0,signoff,36.8,0.0,8.7,0,0,8843.7,"frozen RTL (03d0cc2) rebuilt from synthesis; third whole sign-off run SIGNOFF PASS; IR drop 2.97% VDD"
