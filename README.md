@@ -48,8 +48,10 @@ It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed DEF, the four-state X
-check, and the project's floorplan, SLVT and withdrawn-macro checks.
-`make model` runs the Murphi models, outside CI.
+check, the scan shift through every chain, and the project's floorplan,
+SLVT, constraint-log and withdrawn-macro checks. It takes about ten minutes
+on this machine. `make model` runs the Murphi models, outside CI, and
+`make handoff` writes the hand-off views into `build/handoff`.
 
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS counts), the synthesis, layout, simulation and
