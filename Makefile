@@ -33,7 +33,13 @@ ci-checks: place cases-check scan-check
 	checks/constraint_log.sh $(BUILD_DIR)/synth/synth.log $(BUILD_DIR)/floorplan/floorplan.log $(BUILD_DIR)/place/place.log
 	checks/withdrawn_macro.sh $(SYNTH_NETLIST) $(PLACED_DEF) $(PLACED_DB)
 	checks/slvt_share $(PLACED_DEF)
-	env CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=$(BUILD_DIR)/floorplan/tld_floorplan.settings FLOW_BUILD=$(BUILD_DIR) \
+	$(MAKE) floorplan-check CHECK_DEF=$(PLACED_DEF)
+
+# Floorplan, frozen outline and scan chains of a placed or routed DEF
+CHECK_DEF ?= $(FINAL_DEF)
+.PHONY: floorplan-check
+floorplan-check:
+	env CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(BUILD_DIR)/floorplan/tld_floorplan.settings FLOW_BUILD=$(BUILD_DIR) \
 	  openroad -no_init -exit checks/floorplan.tcl
 
 # The committed cases are the generator's output.
@@ -63,7 +69,6 @@ own-checks: final xcheck
 	checks/constraint_log.sh $(BUILD_DIR)/synth/synth.log $(BUILD_DIR)/floorplan/floorplan.log $(BUILD_DIR)/place/place.log
 	checks/withdrawn_macro.sh $(SYNTH_NETLIST) $(PLACED_DEF) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	checks/slvt_share $(FINAL_DEF)
-	env CHECK_DEF=$(FINAL_DEF) CHECK_SETTINGS=$(BUILD_DIR)/floorplan/tld_floorplan.settings FLOW_BUILD=$(BUILD_DIR) \
-	  openroad -no_init -exit checks/floorplan.tcl
+	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF)
 	checks/clock_tree.py $(BUILD_DIR)/final/tld_final_summary.txt
 	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_DIR=$(BUILD_DIR)/scan_check_final

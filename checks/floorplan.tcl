@@ -1,6 +1,6 @@
-# Holds a placed tld DEF to the floorplan and scan rules: core size from
-# the 56% starting utilization, macro keep-outs and orientation, pin
-# edges and layers, signal layers and scan chains.
+# Holds a placed tld DEF to the floorplan and scan rules: the frozen
+# outline, macro keep-outs and orientation, pin edges and layers, signal
+# layers and scan chains.
 #
 #   CHECK_DEF=build/flow/place/tld_placed.def \
 #   CHECK_SETTINGS=build/flow/floorplan/tld_floorplan.settings \
@@ -39,25 +39,46 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
 # Outline
-# The core must be the synthesized cells and the macros at 56%, 1.3 wide
-# to 1 tall, within the rounding to rows and sites.
-if {[dict get $settings utilization] != 0.56 || [dict get $settings aspect] != 1.3} {
-  fail "flow settings give utilization [dict get $settings utilization] and aspect [dict get $settings aspect]"
-}
+# The core and die were fixed at RTL freeze. The netlist that the floorplan
+# step read must give a starting utilization within a point of 56%.
+set frozen_core {222.912 171.450}
+set frozen_die {227.232 175.770}
+set frozen_origin 2.16
 set core [$block getCoreArea]
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
-set expected [expr {([dict get $settings cell_area_um2] + [dict get $settings macro_area_um2]) / 0.56}]
-set ratio [expr {$core_width * $core_height / $expected}]
-set util [expr {56.0 / $ratio}]
-if {abs($ratio - 1) > 0.01} {
-  fail [format "core %.0f um2 for %.0f um2 expected (%.1f%% starting utilization)" \
-    [expr {$core_width * $core_height}] $expected $util]
-} else {
-  pass [format "core %.3f x %.3f um, %.1f%% starting utilization" $core_width $core_height $util]
+set die [$block getDieArea]
+set core_size [list [um [$core dx]] [um [$core dy]]]
+set die_size [list [um [$die dx]] [um [$die dy]]]
+set outline_faults 0
+foreach {what size frozen} [list core $core_size $frozen_core die $die_size $frozen_die] {
+  foreach actual $size expected $frozen {
+    if {abs($actual - $expected) > 0.0005} {
+      fail [format "%s is %.3f x %.3f um, not the frozen %.3f x %.3f um" $what {*}$size {*}$frozen]
+      incr outline_faults
+      break
+    }
+  }
 }
-if {abs($core_width / $core_height - 1.3) > 0.01} {
-  fail [format "core aspect %.3f, not 1.3" [expr {$core_width / $core_height}]]
+if {[um [$die xMin]] != 0 || [um [$die yMin]] != 0 || \
+    abs([um [$core xMin]] - $frozen_origin) > 0.0005 || abs([um [$core yMin]] - $frozen_origin) > 0.0005} {
+  fail [format "core starts at (%.3f, %.3f) um in a die from (%.3f, %.3f)" \
+    [um [$core xMin]] [um [$core yMin]] [um [$die xMin]] [um [$die yMin]]]
+  incr outline_faults
+}
+if {$outline_faults == 0} {
+  pass [format "core %.3f x %.3f um and die %.3f x %.3f um, as frozen" {*}$core_size {*}$die_size]
+}
+foreach key {cell_area_um2 macro_area_um2} {
+  if {![dict exists $settings $key]} {
+    fail "the floorplan settings give no $key"
+  }
+}
+set util [expr {100.0 * ([dict get $settings cell_area_um2] + [dict get $settings macro_area_um2]) / \
+  ([lindex $core_size 0] * [lindex $core_size 1])}]
+if {abs($util - 56.0) > 1.0} {
+  fail [format "starting utilization %.1f%%, not within a point of 56%%" $util]
+} else {
+  pass [format "starting utilization %.1f%% (cells %.1f um2, macros %.1f um2)" $util \
+    [dict get $settings cell_area_um2] [dict get $settings macro_area_um2]]
 }
 
 # Macros
@@ -171,7 +192,6 @@ proc expected_edge {name} {
   }
   return none
 }
-set die [$block getDieArea]
 set edge_layers {}
 set idx_east 0
 set state_west 1e12

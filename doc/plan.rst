@@ -366,7 +366,11 @@ Clocks
 
 ``clk`` is 1.25 ns. ``cfg_clk`` is 2.5 ns, divided from ``clk`` outside the
 block with aligned rising edges, and both are declared on their ports with the
-same origin and timed together. Scan shift runs both at 10 ns. Paths from
+same origin and timed together. Scan shift runs both at 10 ns. Functional
+mode holds ``scan_en`` low by case analysis. The shift mode leaves it free
+with its 4.0 ns port budget, so that the ``scan_en`` tree to the 10,309 scan
+flops and to the clock gates' test enables is timed at 10 ns, and the chains
+and the functional paths are timed there too. Paths from
 ``cfg_clk`` to ``clk`` have 1.25 ns, and so do paths from ``clk`` to
 ``cfg_clk``, because a ``clk`` edge falls half-way through each ``cfg_clk``
 cycle.
@@ -379,7 +383,13 @@ synthesized cells take 7,150 um2 and the macros 14,236 um2, so 56% starting
 utilization gives a core of 38,190 um2. At 1.3 wide to 1 tall, rounded to
 rows (0.27 um) and sites (0.054 um), that is a core of 222.9 x 171.45 um
 (38,218 um2), and with a margin of 2.16 um on each side a die of 227.2 x
-175.8 um (39,941 um2). The trial netlist of run 001 gave 223.2 x 171.7 um. The core's corner sits on a
+175.8 um (39,941 um2). The trial netlist of run 001 gave 223.2 x 171.7 um.
+
+From the freeze on, the outline is a fixed rectangle written into the
+floorplan script, so that a new synthesis or an ECO netlist changes only the
+starting utilization, which the floorplan step prints and the floorplan check
+holds to within a point of 56%. The check also holds the placed and routed
+design to the frozen core and die. The core's corner sits on a
 2.16 um step, the least common multiple of the row height and the M4 track
 pitch, so that every macro placed on the step lands on a row with its pins on
 track.

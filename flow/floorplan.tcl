@@ -39,25 +39,24 @@ if {[llength $buffer_macros] != 16 || [llength $shadow_macros] != 8} {
 }
 
 # Outline
-# The core holds the synthesized cells and the macros at 56%, 1.3 wide
-# to 1 tall. Its corner sits on a 2.16 um step, the least common step of
-# rows (0.27) and M4 tracks (0.048), so that macros placed on that step
-# land on rows and have their pins on track.
-set utilization 0.56
-set aspect 1.3
-set row_height 0.27
-set site_width 0.054
+# The outline was fixed at RTL freeze: the frozen netlist's cells and the
+# macros at 56%, 1.3 wide to 1 tall, give this core (Tile-list decoder
+# plan, Floorplan). A later netlist only changes the starting utilization.
+# Corners sit on a 2.16 um step, the least common step of rows (0.27) and
+# M4 tracks (0.048), so that macros placed on that step land on rows and
+# have their pins on track.
+set core_width 222.912
+set core_height 171.450
+set margin 2.16
 set step 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
-set margin $step
+set site_width 0.054
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source [file join $kit_dir openRoad make_tracks.tcl]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 set core_left $margin
 set core_bottom $margin
@@ -225,8 +224,9 @@ file mkdir $stage_dir
 set settings [open [file join $stage_dir tld_floorplan.settings] w]
 puts $settings "cell_area_um2 [format %.3f $cell_area]"
 puts $settings "macro_area_um2 [format %.3f $macro_area]"
-puts $settings "utilization $utilization"
-puts $settings "aspect $aspect"
+puts $settings "core_width_um $core_width"
+puts $settings "core_height_um $core_height"
+puts $settings "starting_utilization [format %.4f $utilization]"
 puts $settings "macro_halo_um $halo"
 puts $settings "pin_channel_um $pin_channel"
 puts $settings "shadow_channel_um $shadow_channel"
