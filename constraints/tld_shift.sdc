@@ -24,9 +24,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 
 # Scan enable
-# Shift mode times the chains alone, so scan_en is held high: every scan
-# flop takes SI and every clock gate is held open through SE.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that its own tree to every scan
+# flop's SE pin and to the clock gates' test enables is timed against its
+# 4.0 ns budget at 10 ns, together with the chains (SI) and the functional
+# paths (D). Functional mode holds it low, so no mode holds it high.
 
 # Drivers and loads
 set clock_ports [get_ports {clk cfg_clk}]
