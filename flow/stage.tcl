@@ -126,15 +126,25 @@ proc write_summary {path setup_corner hold_corners} {
     puts $summary "${name}_$setup_corner $value"
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set cells 0
+  # Logic cells are every row cell but taps and fill; ties count.
+  set counts [dict create cells 0 tap_cells 0 fill_cells 0 macros 0]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    incr cells
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      dict incr counts macros
+    } elseif {[$master getName] eq $::tap_master} {
+      dict incr counts tap_cells
+    } elseif {[$master getName] in $::fill_masters} {
+      dict incr counts fill_cells
+    } else {
+      dict incr counts cells
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
   }
-  puts $summary "cells $cells"
+  dict for {name count} $counts {
+    puts $summary "$name $count"
+  }
   puts $summary [format "cell_area_um2 %.1f" $area]
   close $summary
 }
