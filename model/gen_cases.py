@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tld_model import (  # noqa: E402
     ERR_CHAIN_END, ERR_NESTED_CALL, ERR_OFFSET, ERR_READ_ERROR, ERR_RECORD,
-    ERR_RETURN, ERR_TARGET, MASK32, Memory, PAYLOAD_BYTES, TileListDecoder,
+    ERR_PARITY, ERR_RETURN, ERR_TARGET, MASK32, Memory, PAYLOAD_BYTES, TileListDecoder,
     item_word, zigzag)
 
 # Chunks lie in one megabyte whose upper address bits are fixed, so every
@@ -52,6 +52,8 @@ OP_BRANCH_CALL = 0x10
 OP_BRANCH_TARGET = 0x11
 OP_BRANCH_PRINT = 0x12
 OP_GAPLESS = 0x13
+OP_FAULTS = 0x14
+OP_CORRUPT = 0x15
 
 FIGURE_INDICES = 0
 FIGURE_SLOW = 1
@@ -291,17 +293,27 @@ class Case:
         self.next_tile += 1
         return number
 
+    def command(self, address):
+        """Queue one tile command and decode it; returns its expected items."""
+        first_item = self.mark()
+        tile = self.tile_number()
+        self.commands.append((address, tile))
+        self.model.run_tile(self.image.memory, address, tile)
+        self.tiles_since_reset += 1
+        return first_item, self.mark()
+
     def issue(self, addresses):
         """Command the tiles at these addresses; returns their expected items."""
         first_command = len(self.commands)
         first_item = self.mark()
         for address in addresses:
-            tile = self.tile_number()
-            self.commands.append((address, tile))
-            self.model.run_tile(self.image.memory, address, tile)
-            self.tiles_since_reset += 1
+            self.command(address)
         self.op(OP_TILES, first_command | len(addresses) << 32)
         return first_item, self.mark()
+
+    def corrupt(self, register, bit):
+        """Flip a bit of the register's stored word in its shadow bank."""
+        self.op(OP_CORRUPT, (register % 8) | (register // 8) << 8 | bit << 16)
 
     def check_csrs(self, error_mask=0x1FF):
         for name, address in CSR_COUNTERS:
@@ -733,7 +745,86 @@ def make_errors():
     case.wait(8)
     case.irq(0)
     case.read(CSR_IRQ_ENABLE, 0x1FF)
+    parity_faults(case)
     return case
+
+
+def parity_faults(case):
+    """Stored shadow words with flipped bits, found by later writes."""
+    rng = case.rng
+
+    def fillers(count):
+        return [delta_record([rng.randint(-64, 63) for _ in range(4)], 0) for _ in range(count)]
+
+    # Every batch is commanded at once: a writer tile, then filler and
+    # rewriter tiles in turn. We flip the bits once the fifth beat of the
+    # filler tile before a rewriter is out. The last state record before it
+    # is then at least ten beats back, so its write-backs have drained, and
+    # the rewriter's first state record is 32 beats ahead, more than the
+    # decoder's order queue and pipeline hold, so no bank has read it yet.
+    def batch(writer, rewrites):
+        first_command = len(case.commands)
+        points = []
+        case.command(case.tile_list(writer + fillers(12)))
+        for records, faults in rewrites:
+            filler_first, _ = case.command(case.tile_list(fillers(32)))
+            points.append((filler_first + 5, faults))
+            for register, bit in faults:
+                case.model.corrupt(register, bit)
+            case.command(case.tile_list(fillers(4) + records + fillers(4)))
+        case.op(OP_TILES, first_command | (len(case.commands) - first_command) << 32)
+        for item, faults in points:
+            case.op(OP_WAIT_OUT, item)
+            for register, bit in faults:
+                case.corrupt(register, bit)
+        case.wait_out()
+        case.wait(100)
+        case.check_csrs()
+
+    # The shadow macro model must take bit flips from here on.
+    case.op(OP_FAULTS, case.mark())
+
+    # one parity error with its interrupt disabled
+    case.write(CSR_IRQ_ENABLE, 0x1FF & ~(1 << ERR_PARITY))
+    first = [rng.getrandbits(32), rng.getrandbits(32)]
+    batch([state_record(1040, first)], [([state_record(1040, first)], [(1040, 33)])])
+    assert case.model.error_bits == 1 << ERR_PARITY
+    case.irq(0)
+    case.write(CSR_IRQ_ENABLE, 0x1FF)
+    case.wait(8)
+    case.irq(1)
+    case.write(CSR_ERROR, 1 << ERR_PARITY)
+    case.model.error_bits = 0
+    case.wait(8)
+    case.irq(0)
+
+    # Flips of value, valid and parity bits in all eight banks. Rewrites
+    # carry the stored value, a new one or the flipped one. Four errors come
+    # in one record, followed by the same record, which is then unchanged.
+    # A register never written still counts its error, and two flips in one
+    # word leave its parity right.
+    low, high, other, unwritten = 1088, 1100, 1200, 1301
+    values = {register: rng.getrandbits(32) for register in range(low, low + 4)}
+    values.update({register: rng.getrandbits(32) for register in range(high, high + 4)})
+    values[other] = rng.getrandbits(32)
+    writer = [state_record(low, [values[low + i] for i in range(4)]),
+              state_record(high, [values[high + i] for i in range(4)]),
+              state_record(other, [values[other]])]
+    changed = [values[low], values[low + 1], values[low + 2] ^ 0x0F0F0000, values[low + 3] + 1]
+    first_rewrite = [state_record(low, changed), state_record(low, changed),
+                     state_record(high, [values[high] ^ 1]),
+                     state_record(high + 1, [values[high + 1]]),
+                     state_record(unwritten, [rng.getrandbits(32)])]
+    second_rewrite = [state_record(other, [values[other] ^ 0xFFFF]),
+                      state_record(low, [values[low]]),
+                      state_record(high + 2, [values[high + 2], values[high + 3]])]
+    parity_before = case.model.parity_errors
+    batch(writer, [(first_rewrite, [(low, 33), (low + 1, 7), (low + 2, 31), (low + 3, 33),
+                                    (high, 0), (high + 1, 32), (high + 2, 33), (unwritten, 12)]),
+                   (second_rewrite, [(other, 19), (low, 33), (high + 2, 5), (high + 3, 2)])])
+    assert case.model.parity_errors - parity_before == 10
+    case.irq(1)
+    case.read(CSR_ERROR, 1 << ERR_PARITY)
 
 
 def make_reset():

@@ -189,7 +189,7 @@ class TileListDecoder:
     def __init__(self):
         self.items = []
         self.notes = []
-        self.shadow = {}
+        self.clear_shadow()
         self.error_bits = 0
         self.reset_counters()
 
@@ -203,12 +203,30 @@ class TileListDecoder:
 
     def reset(self):
         """rst_n: the clk domain, shadow and counters and ERROR."""
-        self.shadow = {}
+        self.clear_shadow()
         self.error_bits = 0
         self.reset_counters()
 
     def clear_shadow(self):
+        # valid registers by value, values of words whose valid bit is
+        # clear, and words whose parity is wrong
         self.shadow = {}
+        self.hidden = {}
+        self.bad_parity = set()
+
+    def corrupt(self, register, bit):
+        """Flip one bit of a stored word {parity, valid, value}."""
+        if bit < 32:
+            if register in self.shadow:
+                self.shadow[register] ^= 1 << bit
+            else:
+                self.hidden[register] = self.hidden.get(register, 0) ^ (1 << bit)
+        elif bit == 32:
+            if register in self.shadow:
+                self.hidden[register] = self.shadow.pop(register)
+            else:
+                self.shadow[register] = self.hidden.pop(register, 0)
+        self.bad_parity ^= {register}
 
     def unmatched(self, count=1):
         self.unmatched_beats += count
@@ -305,8 +323,14 @@ class TileListDecoder:
                 mask = 0
                 for i, word in enumerate(words):
                     register = (base + i) % STATE_REGISTERS
-                    if self.shadow.get(register) != word:
+                    parity_wrong = register in self.bad_parity
+                    if parity_wrong:
+                        self.parity_errors += 1
+                        self.error_bits |= 1 << ERR_PARITY
+                    if parity_wrong or self.shadow.get(register) != word:
                         self.shadow[register] = word
+                        self.hidden.pop(register, None)
+                        self.bad_parity.discard(register)
                         mask |= 1 << i
                 if mask:
                     self.emit(StateBeat(base, mask, words))

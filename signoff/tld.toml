@@ -23,6 +23,7 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
