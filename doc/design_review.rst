@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each of them worked
 concrete cases through it, and each fault below comes with its failing case.
 A second set of cases (S1 to S5) was found later by reading the plan against
-the requirements, with nothing run. The table keeps the result, and the last
+the requirements, with nothing run, and a third (T1 to T5) by reading the
+signed-off block of run 005, its scripts and records. The table keeps the result, and the last
 column names the test or run that covers each row. Bench runs are named as in
 ``design.json`` (``case=NAME``).
 
@@ -166,3 +167,46 @@ column names the test or run that covers each row. Bench runs are named as in
        seen the request. Short ``rst_n`` pulses are stretched.
      - ``case=reset`` (both phases, a one-cycle pulse, a write in the last
        ``cfg_clk`` cycle before the reset).
+   * - T1
+     - The floorplan sized the core from the netlist it read, so a new
+       synthesis or an ECO netlist moved the die, and the floorplan check
+       agreed with whatever it got.
+     - medium
+     - The frozen core (222.912 x 171.450 um) and die are written into the
+       floorplan script. The floorplan check holds the layout to them and
+       the netlist's starting utilization to 56% within a point.
+     - ``make floorplan-check`` in CI and in ``make signoff``, and the
+       ``outline_grown`` fault (a die one step wider fails).
+   * - T2
+     - Static drop of 2.97% on VDD (run 005) left no margin for an ECO or
+       the chip. The macros' current ran sideways on M6 and M7 to straps
+       21.6 um apart.
+     - high
+     - M7 and M8 at a 10.8 um pitch, every other M7 VDD strap under an M9
+       VDD strap, and M9 straps from both core edges. M5 and M6 unchanged.
+     - Run 006 (drop study, 1.25% VDD by the study), and the sign-off drop
+       check of the closure run.
+   * - T3
+     - ``scan_en`` was held by case analysis in both modes, so its tree to
+       10,309 scan flops and the clock gates' test enables was timed in
+       none.
+     - medium
+     - The shift mode leaves ``scan_en`` free with its 4.0 ns budget at
+       10 ns.
+     - Sign-off slack in the shift mode, with ``scan_en`` paths in its
+       report (closure run).
+   * - T4
+     - No test reached the shadow's parity check or ``PARITY_ERRORS``,
+       since no port can corrupt a stored word.
+     - medium
+     - The shadow bank's simulation model takes bit flips that the bench
+       requests, and sign-off compiles that model.
+     - ``case=errors`` (twelve flips in all eight banks, with the interrupt
+       on and off) and the mutant runs.
+   * - T5
+     - The placed cell count (63,321) did not say whether taps and fill
+       were counted.
+     - low
+     - The stage summary counts logic cells (taps and fill excluded), taps,
+       fill and macros apart.
+     - Each stage's summary, and the README's figures.
