@@ -13,6 +13,8 @@ CONFIG := signoff/tld.toml
 include flow/flow.mk
 include tools/equiv.mk
 include checks/scan_shift.mk
+include checks/handoff_views.mk
+include checks/handoff_timing.mk
 include tb/bench.mk
 include model/model.mk
 
@@ -59,16 +61,41 @@ $(FINAL_PICTURE): $(FINAL_DEF) $(PROJECT_DIR)/flow/picture.tcl
 readme-picture: $(LAYOUT_PICTURE)
 	convert $(LAYOUT_PICTURE) -resize 560x -colors 64 -strip doc/tld_layout.png
 
-# Sign-off: every stage from a clean checkout to GDS and the hand-off
-# views, the project's own checks on the final layout, then the whole run
-.PHONY: signoff own-checks
+# Sign-off: every stage from a clean checkout to GDS and the checked
+# hand-off views, the project's own checks on the final layout, then the
+# whole run
+.PHONY: signoff own-checks handoff-checks
 signoff: final handoff own-checks
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 
-own-checks: final xcheck
+# The views are built by the flow, then checked against the layout.
+handoff:
+	$(MAKE) -k -j 3 handoff-checks
+
+HANDOFF_CHECKS := handoff-check-lef handoff-check-netlist pin-table-check handoff-check-timing \
+  handoff-check-integration
+handoff-checks: $(HANDOFF_CHECKS)
+
+# Own checks of the final layout. Each reads the files as they are and
+# rebuilds nothing, so that a damaged copy can be checked.
+OWN_CHECKS := check-constraint-log check-withdrawn check-slvt floorplan-check check-clock-tree check-scan xcheck
+own-checks: final
+	$(MAKE) -k $(OWN_CHECKS) CHECK_DEF=$(FINAL_DEF)
+
+.PHONY: $(OWN_CHECKS)
+check-constraint-log:
 	checks/constraint_log.sh $(BUILD_DIR)/synth/synth.log $(BUILD_DIR)/floorplan/floorplan.log $(BUILD_DIR)/place/place.log
+
+check-withdrawn:
 	checks/withdrawn_macro.sh $(SYNTH_NETLIST) $(PLACED_DEF) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+
+check-slvt:
 	checks/slvt_share $(FINAL_DEF)
-	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF)
+
+check-clock-tree:
 	checks/clock_tree.py $(BUILD_DIR)/final/tld_final_summary.txt
-	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHECK_DIR=$(BUILD_DIR)/scan_check_final
+
+check-scan:
+	@test -n "$(SCAN_PERIOD_NS)" || { echo "check-scan: no shift period in tld_shift.sdc"; exit 1; }
+	checks/scan_shift $(FINAL_NETLIST) --simulator "$(FOUR_STATE_SIM)" \
+	  --out $(BUILD_DIR)/scan_check_final --period-ns $(SCAN_PERIOD_NS) --seed $(SCAN_SEED)

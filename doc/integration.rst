@@ -2,17 +2,177 @@ Integration notes
 =================
 
 The tile-list decoder is a hard block on ASAP7 for the GPU's replay front
-end. It has one clock domain at 800 MHz (``clk``) and one at 400 MHz
-(``cfg_clk``), divided from ``clk`` outside the block with rising edges
-aligned. The chip has one such block. Ports and registers are specified in
-``doc/interface.rst``, and the block's construction in ``doc/plan.rst``.
+end, 227.232 x 175.770 um, with one clock domain at 800 MHz (``clk``) and
+one at 400 MHz (``cfg_clk``). The chip has one such block. Its ports and
+registers are specified in the Tile-list decoder interface specification,
+and its construction in the Tile-list decoder plan. These notes give what
+the engineer who places it in the GPU needs. Figures come from run 007, the
+closure run, unless a line says otherwise.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed database into
+``build/handoff`` and then checks each one against the layout. Every view
+is written in a session of its own for each corner, because with several
+corners loaded the fast model would take the slow corner's clock-to-output
+delays and hide hold misses at the top.
+
+===================  =========================  ===========================================
+file                 view                       check (``make handoff``)
+===================  =========================  ===========================================
+``tld.odb``          routed database            the source of all others
+``tld.gds``          layout, macros as boxes    sign-off DRC and LVS
+``tld.lef``          abstract                   ``handoff-check-lef``: size equals the die,
+                                                pins equal the DEF's, obstructions cover
+                                                M1 to M7, VDD and VSS on M8 and M9
+``tld_SS.lib``,      timing models              ``handoff-check-timing``: every port has its
+``tld_FF.lib``,                                 arcs, and the model's port slacks agree
+``tld_TT.lib``                                  with the routed block's (see below)
+``tld.v``            netlist, no tap or fill    ``handoff-check-netlist``: links with the
+                                                kit's and macros' Liberty, no physical cell
+``tld.spef``         parasitics (typical RC)    ``handoff-check-netlist``: every loaded net
+``tld_func.sdc``,    constraints by mode        ``handoff-check-netlist``: each reads with
+``tld_shift.sdc``                               no object that matches nothing
+``tld.def``          final DEF                  ``pin-table-check``: the pin table below
+===================  =========================  ===========================================
+
+``handoff-check-integration`` places the block from its abstract and
+timing model alone in an empty top, constrains the top's ports and times
+every block port from the top. Each check fails on a damaged copy of its
+view (``[[fault]]`` entries of the sign-off configuration).
+
+The timing models are made from the functional constraints without their
+``set_driving_cell`` lines, since the top has drivers of its own and a
+driver in the model would be counted into every arc. The macros have a
+typical timing view only, so every arc through a macro, and the macros'
+power, are estimates. Sign-off derates the macros by 10% both ways in place
+of 5% for that reason.
+
+Each model folds the clock insertion into its arcs, so the top times the
+block's ports from the clock pins with no latency of its own. The setup and
+hold arcs already hold the 5% OCV derate, but the clock-to-output arcs are
+stored without it, and the top must derate them like any cell's arcs (at
+SS one output arc is stored as 496.6 ps and timed as 521.5 ps).
+
+``handoff-check-timing`` times the routed block flat, with the corner's
+extracted parasitics and the same constraints, and the model in a one-cell
+wrapper, and compares every port's worst setup and hold slack at SS, FF
+and TT. A model slack may be at most 2 ps better than the block's, which
+covers the tables' interpolation: inputs are checked at 0 ps slew, the
+tables' first index, and output arcs are interpolated in load between
+points that bracket the 4 to 10 fF of the constraints, where the port
+buffers' delay bends by about 1 ps. A model slack may be worse than the
+block's by 2 ps plus the spread of required times over the registers that
+the input reaches, because the model folds those registers into one check
+for each data edge. That spread is 18 ps for the median input and 190 ps
+at most (``m_axi_rvalid``) at SS. On the run 005 views, outputs agreed
+within -1.2 to +0.1 ps, 98% of all slacks within 1 ps, and the worst input
+used 81% of its allowance.
+
+``handoff-check-integration`` reads only the abstract, the SS and FF models
+and the kit, places ``tld`` as a fixed macro in an empty top with every
+port wired to a top port, and constrains the top's ports with the budgets,
+drivers and loads of the hand-off ``tld_func.sdc``. It passes when every
+pin that the model times lies on a constrained path and ``check_setup``
+reports nothing. 638 of the 694 ports carry data timing. The others are
+the two clock pins, 21 outputs that the RTL ties, the inputs that nothing
+reads (``m_axi_rlast`` among them), and ``scan_en``, which functional mode
+holds low.
+
+Pins
+----
+
+Signal pins sit on the north, west and south edges, none on the east. Each
+edge uses two layers, alternating pin by pin: M5 and M7 on the north and
+south edges, M4 and M6 on the west.
+
+========  ==================================================  ===========
+edge      interfaces                                          layers
+========  ==================================================  ===========
+north     fabric read port (``m_axi_*``), scan                M5, M7
+west      tile commands, clocks and resets, configuration     M4, M6
+south     index link (``idx_*``), state link (``state_*``)    M5, M7
+========  ==================================================  ===========
+
+The full table by edge, layer and position is the generated document Block
+pins, written by ``checks/pin_table.py`` from the final DEF and compared with
+it by ``make pin-table-check``.
+
+Supply
+------
+
+VDD and VSS are pins on M8 (horizontal, 1.6 um wide, 10.8 um pitch) and M9
+(vertical, 1.6 um wide, 21.6 um pitch, eleven straps of each net starting
+2.0 um inside the core). The chip's grid lands on the M9 straps. Inside the
+block, M7 (10.8 um pitch) and M6 and M5 (10.8 um) carry the supply down to
+the M1 and M2 rails, and the macros' M4 bars are tied in by M5 straps over
+each macro.
+
+The static drop inside the block, with ideal supplies on the M9 straps, is
+1.25% on VDD (8.8 mV at shadow bank 4) and 1.16% on VSS, at 112.8 mW at TT
+(96.5 mW of it in the macros). The limit of 3% a rail is shared with the
+chip, since drops add, so the chip's grid and bumps may drop up to 1.75% on
+VDD and 1.84% on VSS at the block. Run 006 records how the grid got there
+from 2.97%.
+
+Clocks
+------
+
+Both clocks enter on the west edge and are declared on the block's ports.
+``cfg_clk`` must be ``clk`` divided by two with rising edges aligned at the
+pins, within the chip's own clock uncertainty, because paths between the
+domains are timed as synchronous with 1.25 ns. The block balances
+``cfg_clk`` to ``clk`` inside, so the chip needs no offset between them.
+
+===========  ====================  ====================
+clock        mean insertion at SS  mean insertion at FF
+===========  ====================  ====================
+``clk``      227 ps                134 ps
+``cfg_clk``  241 ps                134 ps
+===========  ====================  ====================
+
+The insertion is already in the timing models' arcs, so the top times the
+ports without adding it. The latest register of ``clk`` is reached 276 ps
+after the pin at SS.
+
+Resets
+------
+
+Both resets are synchronous and active low, each to its own clock, and may
+be asserted alone. Hold each low for at least two cycles of its clock. A
+``rst_n`` pulse of one ``clk`` cycle is stretched inside, so ``cfg_clk``
+always sees it. ``rst_n`` must reset the fabric's read interconnect at the
+same time, because a read that returns after the reset would match a new
+request of the same ID.
+
+While ``rst_n`` is low, ``tile_cmd_ready``, ``m_axi_arvalid``,
+``m_axi_rready``, ``idx_valid`` and ``state_valid`` are low from the first
+edge that samples it, and the configuration port holds its ready signals
+low. The ``clk`` ports accept their first transfer two to four cycles after
+``rst_n`` rises, and the configuration port one ``cfg_clk`` cycle after
+that. ``cfg_rst_n`` alone resets only the configuration port and
+``IRQ_ENABLE``. A transfer offered while a port is in reset waits and is
+taken once ready rises.
+
+Routing over the block, and the halo
+------------------------------------
+
+Signals inside the block use M2 to M7 only, and the abstract obstructs M1
+to M9 over the whole die except the pins, so the chip must not route
+signals over the block. M8 and M9 over the block carry only the chip's
+supply, joined at the block's straps. Leave a halo of 5 um around the die
+free of the top's standard cells: pins stand at about 0.8 um pitch on each
+of two layers, and each needs room outside the edge for a via down or up
+without meeting the top's rails.
 
 Memory map
 ----------
 
 The memory release withdrew ``fakeram_256x128``. Each context's 4 KB chunk
-buffer, which was one such macro, is now a pair of ``fakeram_256x64`` macros
-that are read together as one 128-bit line. The shadow banks are unchanged.
+buffer, which was one such macro, is now a pair of ``fakeram_256x64``
+macros that are read together as one 128-bit line. The shadow banks are
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -34,24 +194,7 @@ that are read together as one 128-bit line. The shadow banks are unchanged.
      - 16 + 8 = 24 macros
      - 14,236 um2 after
 
-No netlist or layout of the block holds ``fakeram_256x128``. The flow's setup
-step builds its library lists without that macro's views, and
-``checks/withdrawn_macro.sh`` fails on any instance of it.
-
-Clocks and resets
------------------
-
-Both clocks enter on the west edge and are declared on the block's ports.
-The chip must deliver ``cfg_clk`` with its rising edges aligned to those of
-``clk``, because paths between the domains are timed as synchronous with
-1.25 ns. Both resets are synchronous and active low, and must be held for at
-least two cycles of their clock. ``rst_n`` must reset the fabric port's
-interconnect at the same time.
-
-Hand-off views
---------------
-
-``make handoff`` writes the routed database, GDS, LEF abstract, Liberty
-timing views for each corner, the final netlist, SPEF and the SDC of each
-mode into ``build/handoff``. The macro views are typical only, so timing that
-rests on them is an estimate.
+The flow builds its library lists without the withdrawn macro's views, and
+``checks/withdrawn_macro.sh`` finds no instance or name of it in the
+synthesized netlist, the placed DEF, the final netlist, the final DEF and
+the GDS (``make signoff``).

@@ -60,3 +60,121 @@ reason = "no writable register has a bit above bit 8"
 what = "unread_input"
 names = ["s_axil_wstrb*", "m_axi_rlast"]
 reason = "every write writes a whole register, and every read is four beats counted by the read table"
+
+# Faults of the project's own checks: each damages a built file in the
+# copy and runs the check, which must fail with the line given.
+[[fault]]
+name = "outline_grown"
+build = "python3 tests/faults/outline_grown.py build/flow/final/tld_final.def"
+command = "make floorplan-check"
+says = "floorplan: FAIL die is"
+needs = ["build/flow/final/tld_final.def"]
+
+[[fault]]
+name = "slvt_swapped"
+build = "python3 tests/faults/slvt_swapped.py build/flow/final/tld_final.def"
+command = "make check-slvt"
+says = "slvt_share: FAIL"
+needs = ["build/flow/final/tld_final.def"]
+
+[[fault]]
+name = "withdrawn_macro_placed"
+build = "python3 tests/faults/withdrawn_macro_placed.py build/flow/final/tld_final.def"
+command = "make check-withdrawn"
+says = "names fakeram_256x128"
+needs = ["build/flow/synth/tld_synth.v", "build/flow/place/tld_placed.def", "build/flow/final/tld_final.v",
+  "build/flow/final/tld_final.def", "build/flow/final/tld_final.gds"]
+
+[[fault]]
+name = "clock_tree_late"
+build = "python3 tests/faults/clock_tree_late.py build/flow/final/tld_final_summary.txt"
+command = "make check-clock-tree"
+says = "clock_tree: FAIL cfg_clk mean arrival"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_chain_cut.py build/flow/final/tld_final.v"
+command = "make check-scan"
+says = "scan_shift: FAIL chain"
+needs = ["build/flow/final/tld_final.v"]
+
+[[fault]]
+patch = "tests/faults/xcheck_read_response.patch"
+command = "make xcheck BENCH_BUILD=build/xcheck_fault"
+says = "BENCH FAIL: cfg_clk control output unknown"
+
+# Faults of the hand-off view checks
+[[fault]]
+name = "moved_lef_pin"
+build = "python3 tests/faults/handoff_lef_moved_pin.py build/handoff/tld.lef"
+command = "make handoff-check-lef"
+says = "in the DEF (moved by"
+needs = ["build/handoff/tld.lef", "build/handoff/tld.def"]
+
+[[fault]]
+name = "lef_pin_layer"
+build = "python3 tests/faults/handoff_lef_pin_layer.py build/handoff/tld.lef"
+command = "make handoff-check-lef"
+says = "in the LEF, on M"
+needs = ["build/handoff/tld.lef", "build/handoff/tld.def"]
+
+[[fault]]
+name = "dropped_obs_layer"
+build = "python3 tests/faults/handoff_lef_dropped_obs.py build/handoff/tld.lef"
+command = "make handoff-check-lef"
+says = "FAIL: OBS has no M5"
+needs = ["build/handoff/tld.lef", "build/handoff/tld.def"]
+
+[[fault]]
+name = "dropped_spef_net"
+build = "python3 tests/faults/handoff_netlist_dropped_net.py build/handoff/tld.spef"
+command = "make handoff-check-netlist"
+says = "has no parasitics"
+needs = ["build/handoff/tld.v", "build/handoff/tld.spef", "build/flow/views/tld_SS.spef",
+  "build/flow/views/tld_FF.spef", "build/flow/views/tld_TT.spef", "build/flow/platform/lib/*_SS_*"]
+
+[[fault]]
+name = "physical_cell_in_netlist"
+build = "python3 tests/faults/handoff_netlist_physical_cell.py build/handoff/tld.v"
+command = "make handoff-check-netlist"
+says = "FAIL: physical cell FILLER_fault_0"
+needs = ["build/handoff/tld.v", "build/handoff/tld.spef", "build/flow/views/tld_SS.spef",
+  "build/flow/views/tld_FF.spef", "build/flow/views/tld_TT.spef", "build/flow/platform/lib/*_SS_*"]
+
+[[fault]]
+name = "sdc_unknown_port"
+build = "python3 tests/faults/handoff_netlist_sdc_port.py build/handoff/tld_func.sdc"
+command = "make handoff-check-netlist"
+says = "port 'tile_cmd_color' not found"
+needs = ["build/handoff/tld.v", "build/handoff/tld.spef", "build/flow/views/tld_SS.spef",
+  "build/flow/views/tld_FF.spef", "build/flow/views/tld_TT.spef", "build/flow/platform/lib/*_SS_*"]
+
+[[fault]]
+name = "stale_pin_table"
+build = "python3 tests/faults/pin_moved_def_pin.py build/handoff/tld.def"
+command = "make pin-table-check"
+says = "differs from a fresh run"
+needs = ["build/handoff/tld.def"]
+
+[[fault]]
+name = "handoff_timing_dropped_arc"
+build = "python3 tests/faults/handoff_timing_drop_arc.py build/handoff/tld_SS.lib"
+command = "make handoff-check-timing HANDOFF_TIMING_CORNERS=SS"
+says = "FAIL: SS: input m_axi_rdata[5] has no setup arc to clk"
+needs = ["build/handoff/tld_SS.lib", "build/handoff/tld.lef", "build/handoff/tld.def", "build/handoff/tld.v",
+  "build/flow/views/tld_SS.spef", "build/flow/views/tld_func_model.sdc"]
+
+[[fault]]
+name = "handoff_timing_moved_value"
+build = "python3 tests/faults/handoff_timing_move_value.py build/handoff/tld_SS.lib"
+command = "make handoff-check-timing HANDOFF_TIMING_CORNERS=SS"
+says = "FAIL: SS: output s_axil_rdata[3] setup cfg_clk: model"
+needs = ["build/handoff/tld_SS.lib", "build/handoff/tld.lef", "build/handoff/tld.def", "build/handoff/tld.v",
+  "build/flow/views/tld_SS.spef", "build/flow/views/tld_func_model.sdc"]
+
+[[fault]]
+name = "integration_dropped_lef_pin"
+build = "python3 tests/faults/integration_drop_lef_pin.py build/handoff/tld.lef"
+command = "make handoff-check-integration"
+says = "FAIL: SS: port m_axi_rdata[5] of the model is not in the abstract"
+needs = ["build/handoff/tld.lef", "build/handoff/tld_SS.lib", "build/handoff/tld_FF.lib"]
