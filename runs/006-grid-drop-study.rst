@@ -41,32 +41,40 @@ segments next to the shadow row.
 Fix
 ---
 
-M7 and M8 now have a pitch of 10.8 um, which halves both sideways runs.
-Every other M7 VDD strap lies under an M9 VDD strap, so the current there
-climbs straight up. A first try (M9 at the old 6.0 um offset) gave 2.01%,
-with the worst node moved to shadow bank 7 at the east edge, which had no
-M9 VDD strap within 15 um; the M9 straps now start 2.0 um into the core,
-and eleven pairs reach both edges. M5 and M6, where the signal routes are
-densest (93 and 130 mm in run 005), keep their straps. The M7 straps now
-take about 11% of M7, which carried 42 mm of signal wire in run 005.
+M7 and M8 now have a pitch of 10.8 um, which halves both sideways runs. A
+first try (M9 at the old 6.0 um offset) gave 2.01%, with the worst node
+moved to shadow bank 7 at the east edge, which had no M9 VDD strap within
+15 um, so the M9 straps now start 2.0 um into the core and eleven pairs
+reach both edges. That layout, built from commit 8e0aa05, gave 1.25% VDD
+and 1.16% VSS in the study and the same in a sign-off drop run. Its
+comment claimed that M7 VDD straps lay under the M9 VDD straps, but only
+the VSS straps did: pdngen puts the ground strap first and measures the
+offset to a strap's centre, and the M7 pair stood 0.672 um apart against
+M9's 2.6 um. In the last layout every other M7 pair has M9's offset and a
+spacing of 2.056 um, so each net's M7 strap lies under its own M9 strap
+and the current climbs straight up. M5 and M6, where the signal routes
+are densest (93 and 130 mm in run 005), keep their straps. The M7 straps
+now take about 11% of M7, which carried 42 mm of signal wire in run 005.
 
-=================  ========  =========================  ========================
-layout             worst     VDD peak                   VSS peak
-=================  ========  =========================  ========================
-run 005 (before)   2.97% /   shadow bank 3, 20.8 mV     shadow bank 3, 19.1 mV
-                   2.73%
-M7, M8 at 10.8 um  2.01% /   shadow bank 7 (east        shadow bank 2, 7.9 mV
-                   1.12%     edge), 14.1 mV
-and M9 from 2 um   1.25% /   shadow bank 4, 8.8 mV      shadow bank 4, 8.1 mV
-(commit 8e0aa05)   1.16%
-=================  ========  =========================  ========================
+=====================  ========  =========================  ========================
+layout                 worst     VDD peak                   VSS peak
+=====================  ========  =========================  ========================
+run 005 (before)       2.97% /   shadow bank 3, 20.8 mV     shadow bank 3, 19.1 mV
+                       2.73%
+M7, M8 at 10.8 um      2.01% /   shadow bank 7 (east        shadow bank 2, 7.9 mV
+                       1.12%     edge), 14.1 mV
+and M9 from 2 um       1.25% /   shadow bank 4, 8.8 mV      shadow bank 4, 8.1 mV
+(commit 8e0aa05)       1.16%
+and M7 pairs under M9  1.22% /   shadow bank 3, 8.6 mV      shadow bank 4, 8.0 mV
+                       1.14%
+=====================  ========  =========================  ========================
 
-The two new layouts were built with ``make -f flow/flow.mk final`` in
-build folders of their own and solved with run 005's powers, so their
-figures are the study's and not sign-off's; the closure run gives the
-sign-off figures. Timing and routing stayed clean in both: setup +47.2 and
-+25.3 ps at SS, hold +28.1/+9.1 and +23.6/+8.1 ps at SS/FF (flow
-estimates), 0 router violations, no overflow.
+The new layouts were built with ``make -f flow/flow.mk final`` in build
+folders of their own and solved with sign-off's instance powers (run 005's
+for the first two, those of the sign-off drop run on commit 8e0aa05 for
+the last). Timing and routing stayed clean: setup +47.2, +25.3 and
++46.9 ps at SS, hold +9.1, +8.1 and +7.2 ps at FF (flow estimates), 0
+router violations and no overflow in each.
 
 Commands, from the repository root::
 
