@@ -8,6 +8,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/tld.toml
 
 include flow/flow.mk
@@ -66,7 +67,7 @@ readme-picture: $(LAYOUT_PICTURE)
 # whole run
 .PHONY: signoff own-checks handoff-checks
 signoff: final handoff own-checks
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The views are built by the flow, then checked against the layout.
 handoff:
