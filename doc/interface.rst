@@ -7,8 +7,8 @@ state for triangle setup. A tile command names the byte address of a tile's
 first record. The block fetches the chain of 64-byte chunks that holds the
 tile's records over its AXI4 read port, decodes the records one a cycle and
 sends the results on two valid/ready links in program order. This page
-specifies everything that is seen at the ports and registers. The plan
-(``doc/plan.rst``) says how the block is built.
+specifies everything that is seen at the ports and registers. The Tile-list
+decoder plan says how the block is built.
 
 Stream format
 -------------
@@ -241,7 +241,7 @@ and a changed register needs both. In a run of successive state records that
 change registers of one bank (addresses equal modulo 8), the first two go at
 full rate, and each record from the third on costs one extra cycle.
 
-The sustained workload (see the testbench in ``doc/plan.rst``) gives at least
+The sustained workload (the testbench's ``workload`` case) gives at least
 3.2 indices a cycle. A chain fetches one chunk a memory round trip, so at a
 100-cycle latency eight contexts bring about 8 x 56 / 103 = 4.4 payload bytes
 a cycle, which is the fetch-bound rate. A call always costs a round trip.

@@ -5,7 +5,7 @@ The tile-list decoder (level and top module ``tld``) sits between binning and
 triangle setup in the GPU's replay front end. It is closed on ASAP7 at
 800 MHz with 24 SRAM macros. This page is the specification of how the
 block is built: units, pipeline, memories, clocks, floorplan and budgets. What
-is seen at the ports is in ``doc/interface.rst``.
+is seen at the ports is in the Tile-list decoder interface.
 
 Units
 -----
@@ -126,7 +126,7 @@ decoder has not passed its bytes.
 =====================  =====  ================================================
 port                   dir    meaning
 =====================  =====  ================================================
-tile_cmd_*, m_axi_*    ports  see ``doc/interface.rst``
+tile_cmd_*, m_axi_*    ports  see the interface
 port_hold              in     block every port handshake
 beat_valid             out    R register holds a live beat to write
 beat_context           out    its context
@@ -299,7 +299,7 @@ call_valid             out    to aligner and prefetcher, with the context
 call_address[39:0]     out
 return_valid           out
 end_valid              out    with ``end_context``
-idx_*                  ports  see ``doc/interface.rst``
+idx_*                  ports  see the interface
 port_hold              in
 state_record_valid     out    a state record for the shadow
 state_record_addr[10:0] out
@@ -334,7 +334,7 @@ port                   dir    meaning
 state_record_*         in     from the decoder
 state_turn             in
 state_resolved         out
-state_*                ports  see ``doc/interface.rst``
+state_*                ports  see the interface
 port_hold              in
 clear_shadow           in     one-cycle command pulse
 sweep_active           out
@@ -426,9 +426,14 @@ centre. The east edge carries none. Pins alternate between two layers on every
 edge (the south edge holds 296 pins).
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, sparse straps
-on M5 (10.8 um pitch), M6 and M7, and 1.6 um straps on M8 and M9 at 21.6 um,
-which are the block's supply pins where the chip's grid lands. Narrow M5
-straps at 4.32 um cross each macro's M4 supply bars.
+on M5 and M6 (10.8 um pitch), M7 straps at 10.8 um, 1.6 um straps on M8 at
+10.8 um and on M9 at 21.6 um. M8 and M9 are the block's supply pins, where
+the chip's grid lands, and every other M7 pair lies under an M9 pair. Narrow
+M5 straps at 4.32 um cross each macro's M4 supply bars. The macros draw
+96.5 of the block's 112.8 mW, and their current runs sideways along M6 to M7
+and along M7 to M8, which set the M7 and M8 pitch: with both at 21.6 um the
+worst drop was 2.97% (run 006), and it is 1.22% now, against the 3% that the
+block shares with the chip.
 
 Clock trees
 -----------
