@@ -66,9 +66,9 @@ buffers' delay bends by about 1 ps. A model slack may be worse than the
 block's by 2 ps plus the spread of required times over the registers that
 the input reaches, because the model folds those registers into one check
 for each data edge. That spread is 18 ps for the median input and 190 ps
-at most (``m_axi_rvalid``) at SS. On the run 005 views, outputs agreed
-within -1.2 to +0.1 ps, 98% of all slacks within 1 ps, and the worst input
-used 81% of its allowance.
+at most (``m_axi_rvalid``) at SS. In run 007 the outputs agreed within
+-1.0 to +0.2 ps at every corner, and the inputs within -16.6 to +0.2 ps at
+SS.
 
 ``handoff-check-integration`` reads only the abstract, the SS and FF models
 and the kit, places ``tld`` as a fixed macro in an empty top with every
@@ -78,7 +78,8 @@ pin that the model times lies on a constrained path and ``check_setup``
 reports nothing. 638 of the 694 ports carry data timing. The others are
 the two clock pins, 21 outputs that the RTL ties, the inputs that nothing
 reads (``m_axi_rlast`` among them), and ``scan_en``, which functional mode
-holds low.
+holds low. In run 007 the top's worst setup and hold slacks were +42.3 and
++50.5 ps at SS, and +264.6 and +15.6 ps at FF.
 
 Pins
 ----
@@ -105,15 +106,15 @@ Supply
 VDD and VSS are pins on M8 (horizontal, 1.6 um wide, 10.8 um pitch) and M9
 (vertical, 1.6 um wide, 21.6 um pitch, eleven straps of each net starting
 2.0 um inside the core). The chip's grid lands on the M9 straps. Inside the
-block, M7 (10.8 um pitch) and M6 and M5 (10.8 um) carry the supply down to
-the M1 and M2 rails, and the macros' M4 bars are tied in by M5 straps over
-each macro.
+block, M7 straps (10.8 um pitch, every other pair under an M9 pair) and M6
+and M5 straps (10.8 um) carry the supply down to the M1 and M2 rails, and
+the macros' M4 bars are tied in by M5 straps over each macro.
 
 The static drop inside the block, with ideal supplies on the M9 straps, is
-1.25% on VDD (8.8 mV at shadow bank 4) and 1.16% on VSS, at 112.8 mW at TT
-(96.5 mW of it in the macros). The limit of 3% a rail is shared with the
-chip, since drops add, so the chip's grid and bumps may drop up to 1.75% on
-VDD and 1.84% on VSS at the block. Run 006 records how the grid got there
+1.22% on VDD (8.6 mV at shadow bank 3) and 1.14% on VSS (8.0 mV at shadow
+bank 4), at 113.0 mW at TT (96.5 mW of it in the macros). The limit of 3% a
+rail is shared with the chip, since drops add, so the chip's grid and bumps
+may drop up to 1.78% on VDD and 1.86% on VSS at the block. Run 006 records how the grid got there
 from 2.97%.
 
 Clocks
@@ -129,11 +130,11 @@ domains are timed as synchronous with 1.25 ns. The block balances
 clock        mean insertion at SS  mean insertion at FF
 ===========  ====================  ====================
 ``clk``      227 ps                134 ps
-``cfg_clk``  241 ps                134 ps
+``cfg_clk``  242 ps                135 ps
 ===========  ====================  ====================
 
 The insertion is already in the timing models' arcs, so the top times the
-ports without adding it. The latest register of ``clk`` is reached 276 ps
+ports without adding it. The latest register of ``clk`` is reached 274 ps
 after the pin at SS.
 
 Resets

@@ -5,15 +5,15 @@ tld,bench_line_bound_records_per_cycle,0.77
 tld,bench_slow_indices_per_cycle,2.06
 tld,bench_target_record_cycles,5
 tld,bench_tile_switch_cycles,0
-tld,cell_area_um2,8843.7
+tld,cell_area_um2,8865.73
 tld,core_area_um2,38218.3
 tld,die_area_um2,39940.6
 tld,excepted_endpoints,0
-tld,exceptions,2
-tld,hold_slack_ns,0.008656
+tld,exceptions,1
+tld,hold_slack_ns,0.007359
 tld,period_ns,1.25
-tld,power_mw,112.762
-tld,setup_slack_ns,0.036788
+tld,power_mw,112.978
+tld,setup_slack_ns,0.041416
 tld,synth_cells,51881
-tld,timed_endpoints,45094
-tld,wire_length_um,586916
+tld,timed_endpoints,55413
+tld,wire_length_um,585144

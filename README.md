@@ -10,32 +10,35 @@ the memory release that withdrew `fakeram_256x128`.
 
 <img src="doc/tld_layout.png" width="420" alt="routed layout of tld">
 
-The picture is the routed block of run 005, on the frozen RTL (commit
-03d0cc2). The whole sign-off run gives SIGNOFF PASS on it (run 005).
+The picture is the routed block of run 007. `make signoff` from a clean checkout gives SIGNOFF PASS on it (run 007).
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run 005 (`signoff run
-signoff/tld.toml`), on the layout that `make final` builds from commit
-033b1a0, unless the row says otherwise.
+Figures come from the whole sign-off run of run 007 (`make signoff`, from a
+clean checkout of commit 69934bc), unless the row says otherwise. The
+RTL has been frozen since commit 03d0cc2.
 
-| target | limit | measured |
+| target | limit | measured (run 007) |
 |---|---|---|
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +36.8 ps (clk), TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.3 ps at SS, +8.7 ps at FF |
-| shift mode at 10 ns | slack at least 0 | +5.27 ns setup, +8.7 ps hold |
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +24.8 ps at SS, +7.4 ps at FF |
+| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns (worst path from `scan_en` to a clock gate's test enable) setup |
 | indices a cycle on the sustained workload | at least 3.2 | 3.41 |
 | branch decode to read request | at most 5 cycles | 5 |
 | target beat to first decoded record | at most 6 cycles | 5 |
-| cells | about 50,000, ceiling 100,000 | 51,881 synthesized, 63,321 placed |
-| SLVT share | at most 32% of cells | 2.8% (`checks/slvt_share`) |
-| starting utilization | 56% | 56.0%: core 222.9 x 171.45 um, die 227.2 x 175.8 um |
-| static IR drop | at most 3% a rail | 2.97% VDD, 2.73% VSS (little margin, see run 005) |
+| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 logic cells placed (6,272 taps and 89,352 fill cells not counted) |
+| SLVT share | at most 32% of cells | 5.6% (`checks/slvt_share`) |
+| outline, fixed at RTL freeze | die at most 39,941 um2, 56% starting utilization | die 227.232 x 175.770 um = 39,941 um2, core 222.912 x 171.450 um, 56.0% |
+| static IR drop | at most 3% a rail | 1.22% VDD, 1.14% VSS |
 | withdrawn 256x128 macro | no instance | none in any netlist, DEF or GDS (`checks/withdrawn_macro.sh`) |
 | router and DRC markers | none | 0 and 0 |
 | LVS, clock checks, electrical | pass | pass |
 | coverage | 90% of lines and branches | 99.8% and 99.7% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
+
+The block draws 113.0 mW at TT on the workload, 96.5 mW of it in the
+macros. The placed count is over the estimate because eight contexts are
+needed for the 24 macros that the requirements fix (run 001).
 
 ## Building and testing
 
@@ -50,58 +53,81 @@ or an unconnected supply), the equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed DEF, the four-state X
 check, the scan shift through every chain, and the project's floorplan,
 SLVT, constraint-log and withdrawn-macro checks. It takes about ten minutes
-on this machine. `make model` runs the Murphi models, outside CI, and
-`make handoff` writes the hand-off views into `build/handoff`.
+on this machine. `make model` runs the Murphi models, outside CI.
+
+`make signoff` rebuilds everything from a clean checkout: synthesis, the
+layout to GDS, the hand-off views with their checks, the project's own
+checks on the final layout (scan shift through all 16 chains, the
+four-state X check, SLVT share, floorplan with the frozen outline, clock
+balance and insertion, the withdrawn macro), and then the whole sign-off
+run. It takes about an hour on eight threads.
 
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS counts), the synthesis, layout, simulation and
 equivalence tools listed with their versions in `tools/README.rst`,
-OpenROAD for pictures and checks, Verilator, and Python 3. Nothing else is
-downloaded. `build/` holds every result and is rebuilt by make from
-committed files.
+OpenROAD and OpenSTA for pictures and checks, Verilator, and Python 3.
+Nothing else is downloaded. `build/` holds every result and is rebuilt by
+make from committed files.
+
+## Hand-off
+
+`make handoff` builds these views into `build/handoff` from the routed
+database, and checks each against the layout. The Integration notes in
+`doc/` give the pins, supply, clocks, resets, halo and memory map for the
+engineer who places the block.
+
+| view | file | check |
+|---|---|---|
+| routed database, DEF | `tld.odb`, `tld.def` | the source of the others |
+| GDS (macros as black boxes) | `tld.gds` | sign-off DRC and LVS |
+| LEF abstract | `tld.lef` | `handoff-check-lef` |
+| timing models, one a corner | `tld_SS.lib`, `tld_FF.lib`, `tld_TT.lib` | `handoff-check-timing`, `handoff-check-integration` |
+| netlist without physical cells, final netlist | `tld.v`, `tld_final.v` | `handoff-check-netlist` |
+| parasitics | `tld.spef` | `handoff-check-netlist` |
+| constraints of each mode | `tld_func.sdc`, `tld_shift.sdc` | `handoff-check-netlist` |
+| pin table | `doc/integration_pins.rst` (generated) | `pin-table-check` |
+
+Every check of the project's own, in `make handoff` and `make signoff`, has
+a `[[fault]]` entry in `signoff/tld.toml` that plants its bad input; the
+sign-off run's `faults` check sees each one fail.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
-| `tb/`, `tests/cases/` | self-checking testbench and its generated cases |
+| `tb/`, `tests/cases/` | self-checking testbench, its memory models and its generated cases |
 | `model/` | reference model, case generator, Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement and later stages (Tcl) |
+| `flow/` | floorplan, power grid, scan, placement and later stages (Tcl), drop study |
 | `tools/` | everything that names the team's tools |
-| `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, review table, integration notes |
-| `runs/` | run table and records |
+| `checks/` | the project's own checks, and those of the hand-off views |
+| `tests/faults/` | bad inputs that each own check must catch |
+| `signoff/` | sign-off configuration and locked limits |
+| `doc/` | interface, plan, review table, protocol models, integration notes |
+| `runs/` | run table, run records and the recorded sign-off figures |
 
 ## Status
 
-The RTL is frozen at commit 03d0cc2. From there on an RTL change needs a
-reason from a report, a review or a failing test, and CI runs coverage and
-mutants on every landing.
+The block is signed off: run 007, `make signoff` from a clean checkout of
+commit 69934bc, gave SIGNOFF PASS with every check of the project's own
+passing, and its figures are recorded in `runs/signoff.csv`. The outline
+has been fixed since RTL freeze, and the floorplan check holds every layout
+to it. Nothing is listed as pending.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views, runs the project's own checks on the final layout (scan
-shift through all 16 chains, the four-state X check, SLVT share, floorplan
-and utilization, clock balance and insertion, the withdrawn macro) and then
-the whole sign-off run. Run 005 records the last such run. The flow is flat
-(one level), so there is no flat-timing check across partitions.
+Open or weak, each written up in `runs/` or `doc/`:
 
-Known weak points, each written up in `runs/` or `doc/`:
-
-- The static IR drop is 2.97% against a 3% limit, so a chip grid that adds
-  its own drop would take the block over.
-- The macro views are typical only, so timing through the macros and their
-  power are estimates.
+- The macro views are typical only, so timing through the macros, their
+  power and the drop are estimates. Sign-off derates the macros by 10%.
 - The record-length loop was estimated at 1.1 ns before repair in the unit
-  synthesis, over the plan's 700 ps budget. The block meets 1.25 ns with
-  +36.8 ps, so the budget, not the clock, is missed.
-- Two mutants survive that no output can show (a reset write of one
-  context's segment count that the next tile start overwrites, and a
-  buffered write whose line is already invalid).
-- Parity errors can't be injected from the ports, so the bench never
-  exercises the shadow's parity path or the ``PARITY_ERRORS`` counter.
-- Placed cells are 63,321 against the estimate of about 50,000. Six
-  contexts would come nearer but would leave 20 macros where the
-  requirements fix 24 (run 001).
+  synthesis, over the plan's 700 ps budget. The block meets 1.25 ns, so the
+  budget, not the clock, is missed.
+- Two mutants survive that no output can show: a reset write of one
+  context's segment count that the next tile start overwrites, and a held
+  write of a main-ring line that the next tile start clears before any
+  read.
+- The kit has one set of RC rules, so the SS and FF views and sign-off's
+  corners share one extraction.
+- The abstract obstructs M8 and M9 over the whole die besides the supply
+  pins, so the chip's grid must land on the block's straps (positions in the
+  pin table).
