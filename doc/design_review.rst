@@ -184,8 +184,8 @@ column names the test or run that covers each row. Bench runs are named as in
      - high
      - M7 and M8 at a 10.8 um pitch, every other M7 VDD strap under an M9
        VDD strap, and M9 straps from both core edges. M5 and M6 unchanged.
-     - Run 006 (drop study, 1.25% VDD by the study), and the sign-off drop
-       check of the closure run.
+     - Run 006 (drop study), and the sign-off drop check of run 007 (1.22%
+       VDD, 1.14% VSS).
    * - T3
      - ``scan_en`` was held by case analysis in both modes, so its tree to
        10,309 scan flops and the clock gates' test enables was timed in
@@ -193,8 +193,8 @@ column names the test or run that covers each row. Bench runs are named as in
      - medium
      - The shift mode leaves ``scan_en`` free with its 4.0 ns budget at
        10 ns.
-     - Sign-off slack in the shift mode, with ``scan_en`` paths in its
-       report (closure run).
+     - Sign-off slack in the shift mode of run 007 (+4.76 ns, worst path
+       from ``scan_en`` to a clock gate's test enable).
    * - T4
      - No test reached the shadow's parity check or ``PARITY_ERRORS``,
        since no port can corrupt a stored word.
