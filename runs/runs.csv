@@ -6,3 +6,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 005,2026-12-20,033b1a0,signoff,36.8,0.0,8.7,0,0,8843.7,"frozen RTL (03d0cc2) rebuilt from synthesis; third whole sign-off run SIGNOFF PASS; IR drop 2.97% VDD"
 006,2026-12-20,8e0aa05,final,25.3,0.0,8.1,0,0,8846.1,"drop study on run 005: M6 and M7 sideways runs cause most of the 2.97%; M7 and M8 at 10.8 um, M9 from 2 um: 1.25% VDD, 1.16% VSS by the study"
 007,2026-12-21,69934bc,signoff,41.4,0.0,7.4,0,0,8865.7,"closure from a clean checkout: make signoff with --record, SIGNOFF PASS (29 passed, faults 16/16); drop 1.22% VDD, 1.14% VSS; first attempt (515bf7a) missed the X check fault message"
+008,2026-12-21,c6fcb21,release,41.4,0.0,7.4,0,0,8865.7,"release 1.0: signoff run --release on the run 007 build, SIGNOFF PASS (30 passed, record 20/20 against run 007)"

@@ -10,13 +10,16 @@ the memory release that withdrew `fakeram_256x128`.
 
 <img src="doc/tld_layout.png" width="420" alt="routed layout of tld">
 
-The picture is the routed block of run 007. `make signoff` from a clean checkout gives SIGNOFF PASS on it (run 007).
+The picture is the routed block of run 007. **Release 1.0 is commit
+c6fcb21**: `make signoff` from a clean checkout gives SIGNOFF PASS on this
+layout (run 007), and so does `signoff run signoff/tld.toml --release` on
+the release commit, with nothing open (run 008).
 
 ## Targets and results
 
 Figures come from the whole sign-off run of run 007 (`make signoff`, from a
-clean checkout of commit 69934bc), unless the row says otherwise. The
-RTL has been frozen since commit 03d0cc2.
+clean checkout of commit 69934bc); the release run (run 008, commit c6fcb21)
+gave the same figures. The RTL has been frozen since commit 03d0cc2.
 
 | target | limit | measured (run 007) |
 |---|---|---|
@@ -109,11 +112,18 @@ sign-off run's `faults` check sees each one fail.
 
 ## Status
 
-The block is signed off: run 007, `make signoff` from a clean checkout of
-commit 69934bc, gave SIGNOFF PASS with every check of the project's own
-passing, and its figures are recorded in `runs/signoff.csv`. The outline
-has been fixed since RTL freeze, and the floorplan check holds every layout
-to it. Nothing is listed as pending.
+The block is signed off and released as 1.0 (commit c6fcb21). Run 007,
+`make signoff` from a clean checkout of commit 69934bc, gave SIGNOFF PASS
+with every check of the project's own and every hand-off check passing,
+and recorded its figures in `runs/signoff.csv`. Run 008, the release run
+on c6fcb21, passed the release bars with nothing open and its figures
+within the record. The outline has been fixed since RTL freeze, and the
+floorplan check holds every layout to it. Nothing is listed as pending.
+
+Closed since run 005: the fixed outline and its check, the drop (2.97% to
+1.22% VDD, run 006), `scan_en` timed in the shift mode, the parity path
+under test, the cell count without taps and fill, and the hand-off views
+with their checks and the integration notes (review rows T1 to T5).
 
 Open or weak, each written up in `runs/` or `doc/`:
 
