@@ -24,8 +24,8 @@ gave the same figures. The RTL has been frozen since commit 03d0cc2.
 | target | limit | measured (run 007) |
 |---|---|---|
 | setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +24.8 ps at SS, +7.4 ps at FF |
-| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns (worst path from `scan_en` to a clock gate's test enable) setup |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF |
+| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup, on the path from `scan_en` to a clock gate's test enable |
 | indices a cycle on the sustained workload | at least 3.2 | 3.41 |
 | branch decode to read request | at most 5 cycles | 5 |
 | target beat to first decoded record | at most 6 cycles | 5 |
