@@ -277,7 +277,7 @@ ignored: every write writes the whole register.
 =======  ================  ====  ==============================================
 offset   register          type  fields
 =======  ================  ====  ==============================================
-0x000    ID                RO    0x544C4401
+0x000    ID                RO    0x544C4402 (revision 1.1), 0x544C4401 (1.0)
 0x004    CONTROL           WO    bit 0 CLEAR_SHADOW, bit 1 CLEAR_COUNTERS
 0x008    STATUS            RO    bit 0 sweep running, bit 1 busy,
                                  bits 15:8 context in use
@@ -289,6 +289,9 @@ offset   register          type  fields
 0x020    STATE_BEATS       RO    beats taken on the state link
 0x024    PARITY_ERRORS     RO    parity errors found
 0x028    UNMATCHED_BEATS   RO    beats that matched no read
+0x02C    OUTPUT_STALLS     RO    ``clk`` cycles in which a beat is offered and
+                                 not taken on either output link (revision
+                                 1.1; reads 0 in 1.0)
 =======  ================  ====  ==============================================
 
 Writing 1 to a ``CONTROL`` bit issues that command once. ``CLEAR_COUNTERS``
@@ -296,6 +299,26 @@ sets every counter to 0. The counters are 32 bits wide and wrap. They count
 in the ``clk`` domain, so several events in one ``cfg_clk`` cycle all count.
 An event in the same cycle as a clear of its counter or error bit is kept:
 the counter ends at 1, or the bit stays set.
+
+The exact cycles that a count holds follow from three rules, because every
+``cfg_clk`` edge is also a ``clk`` edge. An event is counted at the ``clk``
+edge that ends its cycle. A read returns the count as it stood just before
+the ``cfg_clk`` edge that takes the read address (``s_axil_arvalid`` and
+``s_axil_arready`` high), so it holds the events counted at every earlier
+``clk`` edge and not the one counted at that edge. A ``CLEAR_COUNTERS`` write
+that completes at a ``cfg_clk`` edge E acts at the next ``clk`` edge, E plus
+one ``clk`` period: the counter then holds only the event counted at that
+edge (0 or 1), and the events counted at E and before are gone. This next
+``clk`` cycle is the clear cycle of the rule above. A read whose address is
+taken at the ``cfg_clk`` edge after E returns that 0 or 1.
+
+``OUTPUT_STALLS`` counts one event at every ``clk`` edge at which
+``idx_valid`` is high and ``idx_ready`` low, or ``state_valid`` is high and
+``state_ready`` low. A cycle in which both links are held counts once. For
+example, with the index link held for 40 cycles while the state link flows,
+the count rises by 40. The count starts at 0 when the ``clk`` domain leaves
+its reset, and since both valid signals are low while that domain is held
+(see Resets), no stall is lost or counted across a reset.
 
 ``cfg_irq`` is high while any bit is set in both ``ERROR`` and
 ``IRQ_ENABLE``. It is a register output on ``cfg_clk``.
@@ -339,3 +362,17 @@ Scan ports are in the RTL and are joined to the chains after synthesis.
 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of
 one clock only. Clock gates pass the clock while ``scan_en`` is high. In the
 RTL ``scan_out`` is 0.
+
+Revisions
+---------
+
+The ``ID`` register tells the revisions apart. Ports, pins, latencies and
+throughput are the same in both.
+
+========  ==========  ========================================================
+revision  ``ID``      change
+========  ==========  ========================================================
+1.0       0x544C4401  first release
+1.1       0x544C4402  ``OUTPUT_STALLS`` at 0x02C, built as a change to the
+                      1.0 layout
+========  ==========  ========================================================
