@@ -32,6 +32,14 @@ define run_layout
 	  $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
+# Layout in another build folder
+# $(1): stage script, $(2): log, $(3): build folder, $(4): more settings
+define run_layout_in
+	@mkdir -p $(dir $(2))
+	cd $(PROJECT_DIR) && env FLOW_BUILD=$(3) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(TOOL_THREADS) $(4) \
+	  $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # Picture of a DEF
 # $(1): DEF, $(2): PNG
 define run_picture
