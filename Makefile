@@ -1,7 +1,8 @@
 # Tile-list decoder: build, checks and sign-off
 #
 #   make ci        what CI runs on every landing
-#   make signoff   every level from a clean checkout to GDS, then sign-off
+#   make signoff   release 1.0 and revision 1.1 from a clean checkout to GDS,
+#                  then the sign-off of both
 #   make model     the Murphi models (outside CI)
 
 .DEFAULT_GOAL := ci
@@ -10,6 +11,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/tld.toml
+ECO_CONFIG := signoff/tld_eco.toml
 
 include flow/flow.mk
 include tools/equiv.mk
@@ -18,6 +20,7 @@ include checks/handoff_views.mk
 include checks/handoff_timing.mk
 include tb/bench.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: ci ci-function ci-early ci-checks cases-check
 
@@ -26,13 +29,24 @@ include model/model.mk
 ci: tools-check ci-function place equiv ci-early ci-checks xcheck
 	@echo "ci: every step passed"
 
-ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
+# Release 1.0 and revision 1.1 side by side
+CI_CHECKS := lock,design,bench,mutants,coverage
+ci-function: eco-source
+	@mkdir -p build/signoff
+	@start=$$(date +%s); \
+	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci \
+	  > build/signoff/ci.log 2>&1 & release=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco \
+	  > build/signoff/ci_eco.log 2>&1 & revision=$$!; \
+	wait $$release; release_status=$$?; wait $$revision; revision_status=$$?; \
+	cat build/signoff/ci.log build/signoff/ci_eco.log; \
+	echo "ci-function: both configurations in $$(( $$(date +%s) - start )) s"; \
+	test $$release_status -eq 0 && test $$revision_status -eq 0
 
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci-checks: place cases-check scan-check
+ci-checks: place cases-check eco-cases-check scan-check
 	checks/constraint_log.sh $(BUILD_DIR)/synth/synth.log $(BUILD_DIR)/floorplan/floorplan.log $(BUILD_DIR)/place/place.log
 	checks/withdrawn_macro.sh $(SYNTH_NETLIST) $(PLACED_DEF) $(PLACED_DB)
 	checks/slvt_share $(PLACED_DEF)
@@ -66,8 +80,9 @@ readme-picture: $(LAYOUT_PICTURE)
 # hand-off views, the project's own checks on the final layout, then the
 # whole run
 .PHONY: signoff own-checks handoff-checks
-signoff: final handoff own-checks
+signoff: final handoff own-checks eco-handoff eco-own-checks eco-equiv
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The views are built by the flow, then checked against the layout.
 handoff:
