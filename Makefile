@@ -10,6 +10,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
 CONFIG := signoff/tld.toml
 ECO_CONFIG := signoff/tld_eco.toml
 
@@ -82,7 +83,7 @@ readme-picture: $(LAYOUT_PICTURE)
 .PHONY: signoff own-checks handoff-checks
 signoff: final handoff own-checks eco-handoff eco-own-checks eco-equiv
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS)
 
 # The views are built by the flow, then checked against the layout.
 handoff:

@@ -78,3 +78,27 @@ what = "unread_input"
 names = ["s_axil_wstrb*", "m_axi_rlast"]
 reason = "every write writes a whole register, and every read is four beats counted by the read table"
 
+
+# Faults of the project's own checks of the ECO: each damages a built or
+# generated file in the copy and runs the check, which must fail with the
+# line given.
+[[fault]]
+name = "frozen_table_stale"
+build = "python3 tests/faults/eco_frozen_stale.py signoff/tld_eco_frozen.toml"
+command = "make eco-frozen-check"
+says = "eco-frozen-check: FAIL"
+needs = ["build/eco/flow/eco/tld_eco_change.txt", "build/eco/flow/eco/tld_patch.tcl"]
+
+[[fault]]
+name = "stall_chain_cut"
+build = "python3 tests/faults/eco_stall_chain_cut.py build/eco/flow/final/tld_final.v"
+command = "make eco-check-scan"
+says = "scan_shift: FAIL chain"
+needs = ["build/eco/flow/final/tld_final.v"]
+
+[[fault]]
+name = "eco_outline_grown"
+build = "python3 tests/faults/outline_grown.py build/eco/flow/final/tld_final.def"
+command = "make eco-floorplan-check"
+says = "floorplan: FAIL die is"
+needs = ["build/eco/flow/final/tld_final.def", "build/flow/floorplan/tld_floorplan.settings"]
