@@ -1,4 +1,4 @@
-run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 001,2026-12-20,43db425,place,7.4,0.0,,,,8466.6,"trial netlist at CONTEXTS 8: 52,666 cells synthesized, 59,637 placed, ideal clocks at SS"
 002,2026-12-20,7ef5103,cts,1.2,0.0,10.0,,,8772.7,"clk and cfg_clk trees, 9 root buffers bring cfg_clk to clk's mean arrival, SRAM clock pins on the register tree, 3079 hold buffers; placement estimates at SS and FF"
 003,2026-12-20,7ef5103,route,16.9,0.0,7.7,0,9,8941.3,"global routes repaired at SS and FF, fill in three thresholds, 9 router markers in the gaps between abutted macros (M4); extracted; sign-off slack +24.0 ps setup, +7.8 ps hold"
