@@ -210,3 +210,75 @@ column names the test or run that covers each row. Bench runs are named as in
      - The stage summary counts logic cells (taps and fill excluded), taps,
        fill and macros apart.
      - Each stage's summary, and the README's figures.
+
+Revision 1.1 change
+-------------------
+
+The plan of revision 1.1 (``OUTPUT_STALLS``, added by a functional ECO on
+release 1.0's routed database) was reviewed in the same way, by working cases
+through it with the requirements, the released interface specification and
+configuration unit, and the ECO plan. Five faults were shown, and the plan
+was fixed before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - Release 1.0's database holds 89,352 fill and decap cells, so a
+       legalizer with every start cell locked has nowhere to put the new
+       cells. Fill added after detailed routing meets wires already on M1,
+       and no repair runs although hold at FF has 7.4 ps.
+     - medium
+     - The ECO stage takes fill out of the tiles around the new cells,
+       places them with every start cell locked, runs the release flow's
+       repair at SS and FF on global routes, and puts fill back in all
+       three thresholds before detailed routing.
+     - The ECO runs of run 009 and the sign-off of run 010: placement and
+       DRC pass, 0 cells moved, hold at SS and FF.
+   * - E2
+     - ``idx_ready``, ``state_ready``, ``idx_valid`` and ``state_valid`` each
+       pass a dont_touch buffer next to the pin. A script that joins the net
+       named after the port puts the stall gate on the pin's net, and the
+       electrical check fails as in run 004.
+     - medium
+     - The patch reads each port at its buffer's inner net, found from the
+       port, and the ECO stage stops if a new cell input lands on a net that
+       carries a port.
+     - Sign-off's electrical check and the timing model comparison of
+       run 010.
+   * - E3
+     - The released ``clear`` case reads ``ID`` expecting 0x544C4401 and
+       0x02C expecting 0 after holding the index link for 400 cycles, so the
+       patched RTL fails the bench and gate simulation.
+     - medium
+     - The bench patch checks ``ID`` against 0x544C4402 and every read of
+       0x02C against the bench's own monitor of the ports. The cases are
+       regenerated in the patched copy and compared there.
+     - ``case=clear`` in the revision 1.1 bench and gate simulation, and
+       ``make eco-cases-check``.
+   * - E4
+     - A counter wrongly cleared by ``cfg_rst_n`` passes every listed case,
+       no read of 0x02C comes in the first cycle after either reset, and the
+       ECO's CI runs no mutants or coverage.
+     - low
+     - ``case=reset`` pulses ``cfg_rst_n`` during a stall and checks the read
+       after it, and holds reads of 0x02C through both resets so that they
+       are taken at the first ready. CI runs mutants and coverage of the
+       revision 1.1 configuration.
+     - ``case=reset`` of the revision 1.1 bench (a counter cleared by
+       ``cfg_rst_n`` fails it), and the configuration's mutants and
+       coverage in CI.
+   * - E5
+     - ``runs/signoff.csv`` holds figures for ``tld`` only, so the record
+       check of a configuration with another name can't run and
+       ``--release`` can't pass.
+     - low
+     - The first whole sign-off of ``tld_eco`` runs with ``--record`` and the
+       file is committed before the release run.
+     - Runs 010 and 011.
