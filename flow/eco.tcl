@@ -160,7 +160,9 @@ foreach entry $eco_cells {
   if {$master eq "NULL"} {
     error "eco: no cell $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  # Brackets in a name are escaped in the database, as the netlist reader
+  # stores them, so that DEF and netlist writers agree on the name.
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   lappend new_cells $inst
   foreach {pin reference} $pins {
     if {[lindex $reference 0] eq "clock"} continue
@@ -357,13 +359,33 @@ proc nearest {insts x y} {
   return $best
 }
 
+# A leaf takes new flops only up to the largest load that the tree builder
+# gave any leaf, so that the arrival at its own registers barely moves.
+proc leaf_sinks {leaf} {
+  llength [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+}
 set leaves [clock_leaves clk]
+set sinks {}
+foreach leaf $leaves {
+  dict set sinks [$leaf getName] [leaf_sinks $leaf]
+}
+set leaf_limit [tcl::mathfunc::max {*}[dict values $sinks]]
 set flops [lmap name $new_flops { $block findInst $name }]
 foreach flop $flops {
   lassign [$flop getLocation] x y
-  set leaf [nearest $leaves $x $y]
+  set open [lmap leaf $leaves {
+    if {[dict get $sinks [$leaf getName]] >= $leaf_limit} continue
+    set leaf
+  }]
+  set leaf [nearest $open $x $y]
   [$flop findITerm CLK] connect [[$leaf findITerm Y] getNet]
+  dict incr sinks [$leaf getName]
+  dict incr hung [$leaf getName]
 }
+puts "eco: new flops on [dict size $hung] clk leaves of at most $leaf_limit sinks: $hung"
 
 # Chain link: an SDFH on clk whose QN feeds the SI of another
 set links {}
