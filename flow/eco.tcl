@@ -261,9 +261,27 @@ proc neighbour_location {inst placed} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
+# A cell that reads an output's inner net starts at that port's buffer, so
+# that the inner net gains a short stub and the output's own delay barely
+# moves.
 set placed {}
+set anchored {}
+foreach entry $eco_cells {
+  lassign $entry name master_name pins
+  foreach {pin reference} $pins {
+    lassign $reference kind port
+    if {$kind ne "port"} continue
+    set bterm [$block findBTerm $port]
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    foreach buffer [port_cells $bterm] {
+      dict set placed [string map {[ \\[ ] \\]} $name] [$buffer getLocation]
+      dict set anchored [string map {[ \\[ ] \\]} $name] 1
+    }
+  }
+}
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_cells {
+    if {[dict exists $anchored [$inst getName]]} continue
     set location [neighbour_location $inst $placed]
     if {$location ne ""} {
       dict set placed [$inst getName] $location
