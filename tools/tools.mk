@@ -48,6 +48,13 @@ define run_picture
 	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(2:.png=.log) 2>&1 || { tail -20 $(2:.png=.log); exit 1; }
 endef
 
+# Picture with highlighted cells, which needs the GUI's selection
+# $(1): DEF, $(2): PNG, $(3): build folder, $(4): script
+define run_highlight_picture
+	cd $(PROJECT_DIR) && env QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(3) PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+	  $(PICTURE_TOOL) -gui -no_init -exit $(4) > $(2:.png=.log) 2>&1 || { tail -20 $(2:.png=.log); exit 1; }
+endef
+
 # Four-state simulation
 FOUR_STATE_SIM ?= poppy sim
 
