@@ -145,3 +145,18 @@ eco-frozen-check:
 	python3 flow/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_DIR)/tld_eco_frozen.toml
 	@diff $(ECO_FROZEN) $(ECO_DIR)/tld_eco_frozen.toml \
 	  || { echo "eco-frozen-check: FAIL $(ECO_FROZEN) differs from the ECO's change record"; exit 1; }
+
+# Pictures: the whole routed block, and the region of the change with the
+# added cells highlighted
+ECO_PICTURE := $(ECO_FLOW)/final/tld_final.png
+ECO_REGION_PICTURE := $(ECO_FLOW)/final/tld_eco_region.png
+.PHONY: eco-pictures
+$(ECO_PICTURE): $(ECO_FINAL_DEF) $(PROJECT_DIR)/flow/picture.tcl
+	$(call run_picture,$<,$@)
+
+$(ECO_REGION_PICTURE): $(ECO_FINAL_DEF) $(PROJECT_DIR)/flow/eco_picture.tcl
+	$(call run_highlight_picture,$<,$@,$(ECO_FLOW),flow/eco_picture.tcl)
+
+eco-pictures: $(ECO_PICTURE) $(ECO_REGION_PICTURE)
+	convert $(ECO_PICTURE) -resize 560x -colors 64 -strip doc/tld_layout.png
+	convert $(ECO_REGION_PICTURE) -resize 800x -colors 64 -strip doc/tld_eco_region.png
