@@ -199,3 +199,59 @@ The flow builds its library lists without the withdrawn macro's views, and
 ``checks/withdrawn_macro.sh`` finds no instance or name of it in the
 synthesized netlist, the placed DEF, the final netlist, the final DEF and
 the GDS (``make signoff``).
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the ``OUTPUT_STALLS`` counter at offset 0x02C and reads
+0x544C4402 from ``ID`` (0x544C4401 in 1.0), as the Tile-list decoder
+interface specification gives under Configuration port and Revisions. Every
+other register, every port, pin position, latency and the outline are as in
+1.0, and software tells the two apart by ``ID``.
+
+The change was made as a functional ECO on release 1.0's routed database,
+so the 1.0 layout is kept cell for cell apart from the change. ``make
+eco-handoff`` builds the revision 1.1 views into ``build/eco/handoff`` from
+the ECO's routed database, with the same scripts as 1.0, and runs the same
+checks on them. The pin table of 1.0 equals the one written from the 1.1
+DEF, and the LEF abstract is the same in size, pins and obstructions.
+
+The timing models of 1.1 differ from those of 1.0 where the change added
+logic or load. The table gives the largest change of any value of an arc's
+tables at SS, where an arc moved by 5 ps or more (``checks/liberty_diff.py``
+compares the two models; revision 1.1 figures from run 010). A positive
+change of a setup or clock-to-output arc costs the top that much, and a
+negative change of a hold arc is a gain. All other arcs moved by less than
+5 ps at SS and less than 20 ps at FF.
+
+=====================  ========  ================  ========  ==============================================
+port                   clock     arc               change    cause
+=====================  ========  ================  ========  ==============================================
+``s_axil_arvalid``     cfg_clk   setup             +103 ps   the read mux's new row and enable, from
+                                                             ``s_axil_araddr`` and ``s_axil_arvalid`` to
+                                                             ``s_axil_rdata``
+``s_axil_araddr``      cfg_clk   setup, hold       +100 ps,  as above
+                                                   -83 ps
+``rst_n``              cfg_clk   setup, hold       +28 ps,   one hold buffer added on the way to the
+                                                   -25 ps    configuration port's reset flop
+``s_axil_rdata``       cfg_clk   clock to output   -21 ps    the read-data hold loop reads each output's
+                                                             inner net at a gate of the new read mux, in
+                                                             place of the old one
+``scan_out[15]``       cfg_clk   clock to output   +18 ps    coupling to wires of the change routed beside
+                                                             the path, whose cells and wires are as in 1.0
+``idx_valid``          both      clock to output   +13 ps    the stall gate's tap on the inner net
+``cfg_clk``            cfg_clk   minimum period    +10 ps    the read mux's new row
+``state_valid``        both      clock to output   +9 ps     the stall gate's tap on the inner net
+``s_axil_*ready``,     both      clock to output   +5 to     coupling to wires of the change beside the
+``m_axi_arvalid``,                                 +9 ps     configuration port's reset flops, whose
+``m_axi_rready``,                                            outputs these paths start from
+``tile_cmd_ready``
+``tile_cmd_tile``      clk       setup, hold       -6 ps,    new flops on the clk leaves that clock the
+                                                   +9 ps     tile registers
+=====================  ========  ================  ========  ==============================================
+
+Every port keeps its slack against the 1.0 budgets in the functional
+constraints, and the hand-off checks pass on the 1.1 views. The tightest
+output is still ``m_axi_arvalid`` against ``cfg_clk``, whose block slack at
+SS fell from +29.7 to +23.5 ps. A chip that was timed with the 1.0 models
+must be timed again with the 1.1 models before it takes the 1.1 views.
