@@ -7,3 +7,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 006,2026-12-20,8e0aa05,final,25.3,0.0,8.1,0,0,8846.1,"drop study on run 005: M6 and M7 sideways runs cause most of the 2.97%; M7 and M8 at 10.8 um, M9 from 2 um: 1.25% VDD, 1.16% VSS by the study"
 007,2026-12-21,69934bc,signoff,41.4,0.0,7.4,0,0,8865.7,"closure from a clean checkout: make signoff with --record, SIGNOFF PASS (29 passed, faults 16/16); drop 1.22% VDD, 1.14% VSS; first attempt (515bf7a) missed the X check fault message"
 008,2026-12-21,c6fcb21,release,41.4,0.0,7.4,0,0,8865.7,"release 1.0: signoff run --release on the run 007 build, SIGNOFF PASS (30 passed, record 20/20 against run 007)"
+009,2026-12-21,4a1abaf,eco,46.9,0.0,7.2,0,0,8893.5,"revision 1.1 ECO on run 007's routed database, five trials: carry chain from the stall (-577 ps), stale parasitics (-13.1 ps), hold margin (129 buffers), then +46.9 ps with 345 cells added and 152 removed; flow figures, no OCV"
+010,2026-12-21,4a1abaf,signoff,41.3,0.0,7.4,0,0,8893.2,"make signoff from a clean checkout: release 1.0 rebuilt bit for bit, SIGNOFF PASS (30 passed, record 20/20); revision 1.1 ECO SIGNOFF PASS with --record (30 passed, faults 3/3, frozen 345 added, 152 removed, 0 moved, 797 nets rerouted)"

@@ -17,3 +17,21 @@ tld,setup_slack_ns,0.041416
 tld,synth_cells,51881
 tld,timed_endpoints,55413
 tld,wire_length_um,585144
+tld_eco,bench_branch_request_cycles,5
+tld_eco,bench_indices_per_cycle,3.41
+tld_eco,bench_line_bound_records_per_cycle,0.77
+tld_eco,bench_slow_indices_per_cycle,2.06
+tld_eco,bench_target_record_cycles,5
+tld_eco,bench_tile_switch_cycles,0
+tld_eco,cell_area_um2,8893.23
+tld_eco,core_area_um2,38218.3
+tld_eco,die_area_um2,39940.6
+tld_eco,excepted_endpoints,0
+tld_eco,exceptions,1
+tld_eco,hold_slack_ns,0.007359
+tld_eco,period_ns,1.25
+tld_eco,power_mw,113.012
+tld_eco,setup_slack_ns,0.041262
+tld_eco,synth_cells,51943
+tld_eco,timed_endpoints,55573
+tld_eco,wire_length_um,590342
