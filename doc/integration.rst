@@ -227,8 +227,8 @@ negative change of a hold arc is a gain. All other arcs moved by less than
 =====================  ========  ================  ========  ==============================================
 port                   clock     arc               change    cause
 =====================  ========  ================  ========  ==============================================
-``s_axil_arvalid``     cfg_clk   setup             +103 ps   the read mux's new row and enable, from
-                                                             ``s_axil_araddr`` and ``s_axil_arvalid`` to
+``s_axil_arvalid``     cfg_clk   setup, hold       +103 ps,  the read mux's new row and enable, from
+                                                   +27 ps    ``s_axil_araddr`` and ``s_axil_arvalid`` to
                                                              ``s_axil_rdata``
 ``s_axil_araddr``      cfg_clk   setup, hold       +100 ps,  as above
                                                    -83 ps

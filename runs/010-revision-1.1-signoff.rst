@@ -71,6 +71,15 @@ of nets whose pins changed was 627 (``tld_eco_change.txt``); sign-off
 counts every net whose wires differ, neighbours that the router moved
 included.
 
+The added cells sit in two groups (``make eco-pictures``, added cells in
+green): the counter beside the configuration registers near the west edge,
+and the new read-mux gates in a strip towards the read-data flops. Two
+inverters sit at the ``idx_valid`` and ``state_valid`` port buffers on the
+south edge.
+
+.. image:: ../doc/tld_eco_region.png
+   :width: 600
+
 The counter's flops are on chain 2, which grew from 682 to 714 flops, and on
 seven clk leaves that each hold at most 32 sinks, as the tree builder left
 its largest leaf. The clk mean arrival moved from 227.3 to 227.4 ps at SS.

@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 008,2026-12-21,c6fcb21,release,41.4,0.0,7.4,0,0,8865.7,"release 1.0: signoff run --release on the run 007 build, SIGNOFF PASS (30 passed, record 20/20 against run 007)"
 009,2026-12-21,4a1abaf,eco,46.9,0.0,7.2,0,0,8893.5,"revision 1.1 ECO on run 007's routed database, five trials: carry chain from the stall (-577 ps), stale parasitics (-13.1 ps), hold margin (129 buffers), then +46.9 ps with 345 cells added and 152 removed; flow figures, no OCV"
 010,2026-12-21,4a1abaf,signoff,41.3,0.0,7.4,0,0,8893.2,"make signoff from a clean checkout: release 1.0 rebuilt bit for bit, SIGNOFF PASS (30 passed, record 20/20); revision 1.1 ECO SIGNOFF PASS with --record (30 passed, faults 3/3, frozen 345 added, 152 removed, 0 moved, 797 nets rerouted)"
+011,2026-12-21,6aced97,release,41.3,0.0,7.4,0,0,8893.2,"release 1.1: signoff run --release of tld_eco on the run 010 build, SIGNOFF PASS (31 passed, record 20/20 against run 010)"
