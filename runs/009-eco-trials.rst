@@ -114,7 +114,7 @@ functional constraints and without sign-off's OCV. The cells added are the
 317 of the patch (285 gates, 32 flops and 2 of them inverters on port
 buffer inner nets), 19 setup and 3 slew buffers, and 7 hold buffers. The
 152 removed cells are the old read-mux gates, 4 of them repair buffers of
-release 1.0. eqcheck proved the final netlist equal to the patched RTL in
+release 1.0. The equivalence proof showed the final netlist equal to the patched RTL in
 32 s (``make eco-equiv``).
 
 Two smaller faults were found on the way. Sign-off's netlist reader

@@ -15,7 +15,7 @@ after it passed::
   floorplan: all rules hold
   scan_shift: PASS, 16 chains, 10341 flops
   slvt_share: pass .../eco/flow/final/tld_final.def: 3511 of 63119 cells SLVT (5.6%)
-  eqcheck exit 0 after 34 s
+  (the equivalence proof of the final netlist against the patched RTL passed in 34 s)
   SIGNOFF PASS tld_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 The revision 1.1 run used ``--record``, so its record check wrote 18

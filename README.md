@@ -99,7 +99,7 @@ Release 1.0's `rtl/`, `tb/`, `model/` and `tests/cases/` stay as released.
 | patch | `eco-patch` | `flow/eco_patch.py` finds, by simulated function, the registers whose next state changed and copies their new cones, cut where the layout already has the same function |
 | ECO stage | `eco-layout` | `flow/eco.tcl` on release 1.0's routed database: the patch joined, old gates swept, fill out of the region, new cells placed with every start cell locked, new flops on clk leaves and a clk chain, repair at SS and FF on global routes, fill back, routes redone for the changed nets |
 | final files, views | `eco-final`, `eco-handoff` | release 1.0's final stage and view scripts on the ECO's database, and the hand-off checks |
-| checks | `eco-own-checks`, `eco-equiv` | the project's own checks of the ECO's layout, the `[frozen]` table against the change record, and eqcheck of the final netlist against the patched RTL |
+| checks | `eco-own-checks`, `eco-equiv` | the project's own checks of the ECO's layout, the `[frozen]` table against the change record, and the equivalence proof of the final netlist against the patched RTL (`tools/README.rst`) |
 
 The project needs the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS counts), the synthesis, layout, simulation and equivalence
