@@ -124,3 +124,33 @@ table excepted fill by name, which sign-off does not count as a change, and
 missed the 152 removed cells and the 32 added flops; the table is now
 written from the ECO's change record (``flow/eco_frozen.py``) and checked
 against it (``make eco-frozen-check``).
+
+After trial E
+-------------
+
+Sign-off and the hand-off checks on trial E's layout found three more
+faults, each fixed in the ECO stage before run 010:
+
+- Sign-off's parasitics, power and drop checks could not join 68 nets to
+  the layout. The new flops had been created with bare brackets in their
+  names, which the DEF reads as bus bits, where the released names carry
+  escaped brackets. The ECO stage now escapes them.
+- The SS timing model of ``tile_cmd_tile[4]`` came out 3.9 ps optimistic
+  against the block (the check allows 2 ps). Each new flop had gone to its
+  nearest clk leaf, so one leaf of 23 sinks took 25 of them and the
+  arrival at its own registers moved. A leaf now takes new flops only up to
+  32 sinks, the most that the tree builder gave any leaf, which spreads
+  them over seven leaves; the model check then passed.
+- The inverters that give the stall gate ``idx_valid`` and ``state_valid``
+  sat half way to the counter, so the outputs' inner nets grew long stubs:
+  ``state_valid``'s clock-to-output rose by 42 ps at SS and ``idx_valid``'s
+  by 18 ps. They now start at the port buffers, and the rises are 9 and
+  13 ps.
+
+The last trial added 8 hold buffers: one on the new chain link (from
+``u_decoder.tile_done`` into the first new flop), one on the path from
+``rst_n`` to ``u_csr.lite_hold``, and six on shift paths between
+chunk-buffer flops. The ECO's timing, with the changed nets estimated,
+judged those paths short at FF, while sign-off had passed them in release
+1.0. They cost 8 cells and move the ``rst_n`` arcs of the timing model by
+about 25 ps (integration notes).

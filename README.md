@@ -180,14 +180,15 @@ Open or weak, each written up in `runs/` or `doc/`:
 - The abstract obstructs M8 and M9 over the whole die besides the supply
   pins, so the chip's grid must land on the block's straps (positions in the
   pin table).
-- No case can offer both output links in one cycle, since the block never
-  does, so the rule that such a cycle counts once in `OUTPUT_STALLS` is not
-  tested. No mutant of the new logic survives.
+- No case offers both output links in one cycle, and the bench never saw
+  the block do so, so the rule that such a cycle counts once in
+  `OUTPUT_STALLS` is not tested. The one mutant drawn in the new logic was
+  caught.
 - The ECO's timing before detailed routing mixes release 1.0's extracted
   parasitics with global-route estimates of the changed nets. Its hold repair
   added 8 buffers, one on the new chain link and seven on shift paths and
   the reset path that it judged short at FF, which sign-off passed in 1.0
-  (run 009).
+  (run 009, "After trial E").
 - Some timing arcs of the 1.1 models moved against 1.0, most by under 10 ps,
   the configuration read path by about 100 ps of its 2.5 ns. The chip must be
   timed again with the 1.1 models (integration notes).
