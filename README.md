@@ -75,9 +75,9 @@ illegal macro or an unconnected supply), the equivalence proof of the placed
 netlist against the RTL, `signoff run --early` on the placed DEF, the
 four-state X check, the scan shift through every chain, the cases checks of
 both revisions, and the project's floorplan, SLVT, constraint-log and
-withdrawn-macro checks. On commit 6aced97 it took 14 minutes on this machine, 415 s of
-it for the two configurations' function checks side by side, while another
-sign-off run shared the machine. `make model` runs the Murphi models, outside
+withdrawn-macro checks. On commit eef5d57 it took 11 minutes on this
+machine from a clean clone, 304 s of it for the two configurations'
+function checks side by side. `make model` runs the Murphi models, outside
 CI.
 
 `make signoff` rebuilds everything from a clean checkout and signs off both
