@@ -123,40 +123,40 @@ decoder has taken the last payload byte of that slot's chunk. A main slot
 holding a call's return point is not released before the return, since the
 decoder has not passed its bytes.
 
-=====================  =====  ================================================
-port                   dir    meaning
-=====================  =====  ================================================
-tile_cmd_*, m_axi_*    ports  see the interface
-port_hold              in     block every port handshake
-beat_valid             out    R register holds a live beat to write
-beat_context           out    its context
-beat_line[7:0]         out    its line
-beat_data[127:0]       out    its data
-beat_error             out    its response was an error
-buffer_full[C]         in     a chunk buffer's write buffer is full
-slot_clear_valid       out    clear a slot's four line-valid bits
-slot_clear_context     out
-slot_clear_slot[5:0]   out
-ring_clear_valid       out    clear all valid bits of a ring and drop a
-                              buffered write of that ring
-ring_clear_context     out
-ring_clear_segment     out    1: segment ring, 0: main ring
-context_valid[C]       out    context holds a tile that has not ended
-context_tile[C][15:0]  out
-context_offset[C][5:0] out    byte offset of the tile's first record
-context_busy[C]        out    context not free (for ``STATUS``)
-call_valid             in     from the decoder
-call_context           in
-call_address[39:0]     in
-return_valid           in
-return_context         in
-end_valid              in     a tile ended, normally or with an error
-end_context            in
-slot_release_valid     in     from the aligner
-slot_release_context   in
-slot_release_segment   in
-unmatched_beat         out    one-cycle pulse for the counter and ``ERROR``
-=====================  =====  ================================================
+======================  =====  ================================================
+port                    dir    meaning
+======================  =====  ================================================
+tile_cmd_*, m_axi_*     ports  see the interface
+port_hold               in     block every port handshake
+beat_valid              out    R register holds a live beat to write
+beat_context            out    its context
+beat_line[7:0]          out    its line
+beat_data[127:0]        out    its data
+beat_error              out    its response was an error
+buffer_full[C]          in     a chunk buffer's write buffer is full
+slot_clear_valid        out    clear a slot's four line-valid bits
+slot_clear_context      out
+slot_clear_slot[5:0]    out
+ring_clear_valid        out    clear all valid bits of a ring and drop a
+                               buffered write of that ring
+ring_clear_context      out
+ring_clear_segment      out    1: segment ring, 0: main ring
+context_valid[C]        out    context holds a tile that has not ended
+context_tile[C][15:0]   out
+context_offset[C][5:0]  out    byte offset of the tile's first record
+context_busy[C]         out    context not free (for ``STATUS``)
+call_valid              in     from the decoder
+call_context            in
+call_address[39:0]      in
+return_valid            in
+return_context          in
+end_valid               in     a tile ended, normally or with an error
+end_context             in
+slot_release_valid      in     from the aligner
+slot_release_context    in
+slot_release_segment    in
+unmatched_beat          out    one-cycle pulse for the counter and ``ERROR``
+======================  =====  ================================================
 
 ``m_axi_rready`` is a register output, low while ``port_hold`` or any
 ``buffer_full`` will be high in the next cycle. Because it is registered, a
@@ -227,36 +227,36 @@ the R channel is not held up. The aligner also follows ``slot_clear`` and
 the decoder's stage 0. A call switches the aligner one edge after the call
 is taken, and the decoder takes nothing in that cycle.
 
-=====================  =====  ================================================
-port                   dir    meaning
-=====================  =====  ================================================
-read_valid[C]          out    one-hot read of a context's pair
-read_line[7:0]         out
-read_data[C][127:0]    in
-line_valid[C][255:0]   in
-line_error[C][255:0]   in
-beat_*                 in     the R register, as ``tld_prefetch`` drives it
-context_valid[C]       in
-context_tile[C][15:0]  in
-context_offset[C][5:0] in
-slot_release_*         out    to the prefetcher
-window_valid           out    a window for the active context
-window_data[255:0]     out    32 bytes from the record start, byte 0 lowest
-window_bytes[5:0]      out    valid bytes from the start, 0 to 32
-window_end             out    no more bytes will come (last chunk done)
-window_error[31:0]     out    byte i came with an error response
-window_segment         out    the window is in a segment
-window_target          out    the record start is a call's target record
-window_context         out    active context
-window_tile[15:0]      out    its tile number
-window_offset_error    out    the start offset lies in tail bytes
-advance_valid          in     the decoder takes a record this cycle
-advance_bytes[4:0]     in     its length, 1 to 18
-call_valid             in     the decoder takes a call: go to slot 48 at
-call_offset[5:0]       in     this offset, saving the return point
-return_valid           in     go back to the saved point
-end_valid              in     tile ended: go to the next context
-=====================  =====  ================================================
+=======================  =====  ================================================
+port                     dir    meaning
+=======================  =====  ================================================
+read_valid[C]            out    one-hot read of a context's pair
+read_line[7:0]           out
+read_data[C][127:0]      in
+line_valid[C][255:0]     in
+line_error[C][255:0]     in
+beat_*                   in     the R register, as ``tld_prefetch`` drives it
+context_valid[C]         in
+context_tile[C][15:0]    in
+context_offset[C][5:0]   in
+slot_release_*           out    to the prefetcher
+window_valid             out    a window for the active context
+window_data[255:0]       out    32 bytes from the record start, byte 0 lowest
+window_bytes[5:0]        out    valid bytes from the start, 0 to 32
+window_end               out    no more bytes will come (last chunk done)
+window_error[31:0]       out    byte i came with an error response
+window_segment           out    the window is in a segment
+window_target            out    the record start is a call's target record
+window_context           out    active context
+window_tile[15:0]        out    its tile number
+window_offset_error      out    the start offset lies in tail bytes
+advance_valid            in     the decoder takes a record this cycle
+advance_bytes[4:0]       in     its length, 1 to 18
+call_valid               in     the decoder takes a call: go to slot 48 at
+call_offset[5:0]         in     this offset, saving the return point
+return_valid             in     go back to the saved point
+end_valid                in     tile ended: go to the next context
+=======================  =====  ================================================
 
 All ``window_*`` outputs are registers. The record-length loop is the path
 from ``window_data`` byte 0 through the decoder's length table to
@@ -290,29 +290,29 @@ decode order: index or state. The head decides which link may offer its beat. ``
 from the shadow pops a state entry, whether its beat was taken or it found no
 change.
 
-=====================  =====  ================================================
-port                   dir    meaning
-=====================  =====  ================================================
-window_*               in     from the aligner
-advance_*              out    to the aligner
-call_valid             out    to aligner and prefetcher, with the context
-call_address[39:0]     out
-return_valid           out
-end_valid              out    with ``end_context``
-idx_*                  ports  see the interface
-port_hold              in
-state_record_valid     out    a state record for the shadow
-state_record_addr[10:0] out
-state_record_count[2:0] out   1 to 4
-state_record_data[127:0] out
-state_record_ready     in     the shadow can take it this cycle
-state_turn             out    the order queue's head is a state record
-state_resolved         in     that record's beat was taken or not needed
-error_event[8:0]       out    one-cycle pulses for ``ERROR``
-tile_done              out    pulse: a tile ended
-tile_error             out    pulse: it ended with an error
-indices_taken[2:0]     out    indices in an accepted index beat
-=====================  =====  ================================================
+=========================  =====  ================================================
+port                       dir    meaning
+=========================  =====  ================================================
+window_*                   in     from the aligner
+advance_*                  out    to the aligner
+call_valid                 out    to aligner and prefetcher, with the context
+call_address[39:0]         out
+return_valid               out
+end_valid                  out    with ``end_context``
+idx_*                      ports  see the interface
+port_hold                  in
+state_record_valid         out    a state record for the shadow
+state_record_addr[10:0]    out
+state_record_count[2:0]    out    1 to 4
+state_record_data[127:0]   out
+state_record_ready         in     the shadow can take it this cycle
+state_turn                 out    the order queue's head is a state record
+state_resolved             in     that record's beat was taken or not needed
+error_event[8:0]           out    one-cycle pulses for ``ERROR``
+tile_done                  out    pulse: a tile ended
+tile_error                 out    pulse: it ended with an error
+indices_taken[2:0]         out    indices in an accepted index beat
+=========================  =====  ================================================
 
 Shadow (``tld_shadow``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,15 +399,15 @@ of a pair face each other across a pin channel: the west one is mirrored (MY)
 and the east one is not (R0). Pairs of different contexts abut back to back,
 where no pins are. Each row ends flush with the east edge.
 
-==================  =========================  ==========  =================
+==================  =========================  ===========  ====================
 row                 contents                   bottom (um)  length (um)
-==================  =========================  ==========  =================
-upper buffer row    contexts 0 to 3, 12 um      112.3       8 x 16.74 + 4 x 12
+==================  =========================  ===========  ====================
+upper buffer row    contexts 0 to 3, 12 um     112.3        8 x 16.74 + 4 x 12
                     channels                                + 3 x 0.54 = 183.5
-lower buffer row    contexts 4 to 7             54.0        183.5
-shadow row          banks 0 to 7, 10 um         0 (flush    8 x 8.96 + 4 x 10
-                    channels                    south)      + 3 x 0.54 = 113.3
-==================  =========================  ==========  =================
+lower buffer row    contexts 4 to 7            54.0         183.5
+shadow row          banks 0 to 7, 10 um        0 (flush     8 x 8.96 + 4 x 10
+                    channels                   south)       + 3 x 0.54 = 113.3
+==================  =========================  ===========  ====================
 
 The buffer macros are 42 um tall, so the channel between the buffer rows is
 16.3 um, the gap above the shadow banks 12 um, and the north strip 19.3 um.
@@ -465,3 +465,22 @@ port inputs         1,250 less the port budget       625 ps north, 500 ps west,
                                                     450 ps south
 hold into macros    50 ps at every corner           the macros' Liberty
 ==================  ==============================  ===========================
+
+Revision 1.1
+------------
+
+Revision 1.1 adds ``OUTPUT_STALLS`` to ``tld_csr``. The top forms the stall
+from the two output links (``idx_valid`` and not ``idx_ready``, or
+``state_valid`` and not ``state_ready``) and passes it to ``tld_csr``, whose
+32-bit counter follows the rules of the other counters. The stall comes from
+the south port inputs, which leave 800 ps of the cycle after the 450 ps
+budget, so it only selects between the count and the count plus one, both
+made from registers: an adder behind the stall missed by about 550 ps
+(run 009). The read mux gains the row at 0x02C and ``ID`` its new value.
+
+The change was made as a functional ECO on release 1.0's routed database,
+with the RTL and bench changes as patches in ``eco/``. The new cells go into
+freed sites around the configuration logic near the west edge, the two taps
+of ``idx_valid`` and ``state_valid`` next to their port buffers on the south
+edge, and the 32 flops onto clk chain 2 and seven leaves of the clk tree.
+Ports, pins, outline, macro placement and the power grid are those of 1.0.

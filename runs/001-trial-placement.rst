@@ -14,13 +14,13 @@ The requirements ask for about 50,000 cells and allow 6 to 8 contexts. The
 same RTL was synthesized with the parameter at each value (the other two
 in scratch copies, not committed):
 
-========  ================  =====================  =======================
+========  =================  =====================  =======================
 CONTEXTS  cells synthesized  cells placed           buffer and bank macros
-========  ================  =====================  =======================
-6         44,035            about 49,800 (scaled)  12 + 8
-7         49,066            about 55,400 (scaled)  14 + 8
-8         52,666            59,637                 16 + 8
-========  ================  =====================  =======================
+========  =================  =====================  =======================
+6         44,035             about 49,800 (scaled)  12 + 8
+7         49,066             about 55,400 (scaled)  14 + 8
+8         52,666             59,637                 16 + 8
+========  =================  =====================  =======================
 
 Six contexts would come nearest to 50,000 placed cells, but would leave 20
 macros where the requirements fix 24, and would lower the tile rate when
