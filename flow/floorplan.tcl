@@ -11,6 +11,10 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design tld
 read_sdc [file join $project_dir constraints tld_func.sdc]
 
+# Settings of this build: outline, macro arrangement, pins and grid
+# offsets (flow/settings/release.tcl unless FLOW_SETTINGS names another)
+source $settings_file
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -39,15 +43,10 @@ if {[llength $buffer_macros] != 16 || [llength $shadow_macros] != 8} {
 }
 
 # Outline
-# The outline was fixed at RTL freeze: the frozen netlist's cells and the
-# macros at 56%, 1.3 wide to 1 tall, give this core (Tile-list decoder
-# plan, Floorplan). A later netlist only changes the starting utilization.
-# Corners sit on a 2.16 um step, the least common step of rows (0.27) and
-# M4 tracks (0.048), so that macros placed on that step land on rows and
-# have their pins on track.
-set core_width 222.912
-set core_height 171.450
-set margin 2.16
+# The core and margin come from the settings. A later netlist only changes
+# the starting utilization. Corners sit on a 2.16 um step, the least common
+# step of rows (0.27) and M4 tracks (0.048), so that macros placed on that
+# step land on rows and have their pins on track.
 set step 2.16
 set site_width 0.054
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -125,12 +124,8 @@ proc place_row {pairs channel bottom} {
 # 6.5 um between the lower buffer row and the shadow banks.
 set buffer_height [um [[[lindex $buffer_macros 0] getMaster] getHeight]]
 set shadow_height [um [[[lindex $shadow_macros 0] getMaster] getHeight]]
-set pin_channel 12.0
-set shadow_channel 10.0
-set row_channel 16.0
-set least_gap 6.48
 set spare [expr {$core_height - $shadow_height - 2 * $buffer_height - $row_channel}]
-set shadow_gap [expr {max($least_gap, $spare - 20.0)}]
+set shadow_gap [expr {max($least_gap, $spare - $north_strip_target)}]
 proc snap_up {y} {
   global core_bottom step
   expr {$core_bottom + $step * ceil(($y - $core_bottom) / $step - 1e-6)}
@@ -151,15 +146,17 @@ puts [format "floorplan: buffer rows at %.2f and %.2f um, north strip %.2f um" \
 # Keep-outs and taps
 # Rows are cut 1.08 um clear of every macro, so that its pins keep room
 # for access and no cell abuts its edge.
-set halo 1.08
+set halo $macro_halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
 # Pins
 # Each group is spread evenly over its stretch of the edge, and pins
-# alternate between two layers.
+# alternate between two layers. A stretch may depend on the shadow row's
+# west edge.
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set shadow_west [tcl::mathfunc::min {*}[lmap inst $shadow_macros { um [[$inst getBBox] xMin] }]]
 set placed_ports {}
 suppress_message PPL 70
 proc place_edge {edge patterns from to layers} {
@@ -196,13 +193,10 @@ proc place_edge {edge patterns from to layers} {
   }
 }
 
-place_edge north {m_axi_*} 0.08 0.80 {M5 M7}
-place_edge north {scan_*} 0.82 0.96 {M5 M7}
-place_edge west {tile_cmd_*} 0.62 0.96 {M4 M6}
-place_edge west {clk rst_n cfg_clk cfg_rst_n cfg_irq} 0.52 0.60 {M4 M6}
-place_edge west {s_axil_*} 0.06 0.50 {M4 M6}
-place_edge south {idx_*} 0.02 0.25 {M5 M7}
-place_edge south {state_*} 0.26 0.50 {M5 M7}
+foreach group $pin_groups {
+  lassign $group edge patterns from to layers
+  place_edge $edge $patterns [expr $from] [expr $to] $layers
+}
 
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -227,7 +221,12 @@ puts $settings "macro_area_um2 [format %.3f $macro_area]"
 puts $settings "core_width_um $core_width"
 puts $settings "core_height_um $core_height"
 puts $settings "starting_utilization [format %.4f $utilization]"
+puts $settings "margin_um $margin"
+puts $settings "frozen_utilization $frozen_utilization"
 puts $settings "macro_halo_um $halo"
+puts $settings "pin_halo_um $pin_halo"
+puts $settings [list pins_under_macros $pins_under_macros]
+puts $settings "settings_file [file tail $settings_file]"
 puts $settings "pin_channel_um $pin_channel"
 puts $settings "shadow_channel_um $shadow_channel"
 close $settings

@@ -19,6 +19,9 @@ RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 SDC_FILES := $(PROJECT_DIR)/constraints/tld_func.sdc $(PROJECT_DIR)/constraints/tld_shift.sdc
 SETUP := $(PROJECT_DIR)/flow/setup.tcl
+# Floorplan settings: outline, macro arrangement, pins and grid offsets
+FLOW_SETTINGS ?= $(PROJECT_DIR)/flow/settings/release.tcl
+export FLOW_SETTINGS
 
 STAMP_DIR := $(BUILD_DIR)/stamps
 SYNTH_NETLIST := $(BUILD_DIR)/synth/tld_synth.v
@@ -84,7 +87,8 @@ $(STAMP_DIR)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(SETUP) $(SDC_FILES),$(TOOL_VERSIONS) $(SYNTH_EFFORT))
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl pdn.tcl scan.tcl),$(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_NETLIST) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS) \
+	  $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl pdn.tcl scan.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/place.sha: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,place.tcl scan.tcl),$(TOOL_VERSIONS))

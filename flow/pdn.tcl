@@ -12,16 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # to the M7 straps and M7 current running to the M8 straps, so M7 and M8
 # have half the pitch of the M9 straps. Every other pair of M7 straps lies
 # under an M9 pair, each net under its own (the same offset, and a spacing
-# that matches M9's centre distance of 2.6 um), and the M9 straps start
-# 2 um into the core so that eleven pairs reach both edges.
+# that matches M9's centre distance of 2.6 um). The offsets of M7, M8 and
+# M9 come from the build's settings, set for its core so that each net has
+# a strap near both edges (release 1.0: M9 2 um into the core, and eleven
+# pairs reach both edges).
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 10.8 -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

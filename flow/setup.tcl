@@ -11,6 +11,13 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 } else {
   set kit_dir [file join $::env(FLOW_HOME) platforms asap7]
 }
+# Floorplan settings of this build: release 1.0's unless FLOW_SETTINGS
+# names another file
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  set settings_file [file normalize $::env(FLOW_SETTINGS)]
+} else {
+  set settings_file [file join $project_dir flow settings release.tcl]
+}
 set platform_dir [file join $build_dir platform]
 set lef_dir [file join $platform_dir lef]
 set lib_dir [file join $platform_dir lib]
