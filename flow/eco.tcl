@@ -528,12 +528,25 @@ global_connect
 save_stage eco_filled
 
 # Detailed routes
+# The router writes its report on every run, empty when clean, so a
+# missing report stops the stage rather than read as no violations.
 set drc_report [file join $stage_dir tld_eco_route_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
+proc route_and_count {report} {
+  file delete $report
+  detailed_route -output_drc $report -verbose 1
+  if {![file exists $report]} {
+    error "the router wrote no report ($report)"
+  }
+  set drc_file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  return $count
+}
+set violations [route_and_count $drc_report]
 set antenna_count [check_antennas -report_file [file join $stage_dir tld_eco_antennas.rpt]]
 if {$antenna_count > 0} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $drc_report -verbose 1
+  set violations [route_and_count $drc_report]
   set antenna_count [check_antennas -report_file [file join $stage_dir tld_eco_antennas.rpt]]
 }
 global_connect
@@ -542,12 +555,6 @@ file mkdir [file join $build_dir route]
 write_db [file join $build_dir route tld_routed.odb]
 write_def [file join $build_dir route tld_routed.def]
 
-set violations 0
-if {[file exists $drc_report]} {
-  set drc_file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
-  close $drc_file
-}
 
 # Change record
 set added 0
