@@ -1,6 +1,6 @@
 # Holds a placed tld DEF to the floorplan and scan rules: the frozen
-# outline, macro keep-outs and orientation, pin edges and layers, signal
-# layers and scan chains.
+# outline, macro keep-outs and orientation, pin edges and layers, pins
+# under macros, signal layers and scan chains.
 #
 #   CHECK_DEF=build/flow/place/tld_placed.def \
 #   CHECK_SETTINGS=build/flow/floorplan/tld_floorplan.settings \
@@ -23,6 +23,38 @@ foreach name {CHECK_DEF CHECK_SETTINGS FLOW_BUILD} {
   }
 }
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
+
+# Floorplan settings
+# A missing key stops the check here, before any rule can pass without it.
+if {[catch {
+  set settings_file [open $::env(CHECK_SETTINGS)]
+  set settings [dict create {*}[read $settings_file]]
+  close $settings_file
+} problem]} {
+  puts "floorplan: FAIL cannot read the floorplan settings $::env(CHECK_SETTINGS): $problem"
+  exit 2
+}
+foreach key {cell_area_um2 macro_area_um2 core_width_um core_height_um margin_um frozen_utilization
+             macro_halo_um pin_halo_um} {
+  if {![dict exists $settings $key]} {
+    fail "the floorplan settings give no $key"
+  } elseif {![string is double -strict [dict get $settings $key]]} {
+    fail "the floorplan settings give $key as \"[dict get $settings $key]\", not a number"
+  }
+}
+if {![dict exists $settings pins_under_macros]} {
+  fail "the floorplan settings give no pins_under_macros"
+} elseif {[catch {llength [dict get $settings pins_under_macros]}]} {
+  fail "the floorplan settings give pins_under_macros as no list"
+}
+if {$failures == 0 && ([dict get $settings frozen_utilization] <= 0 || [dict get $settings frozen_utilization] > 1)} {
+  fail "the floorplan settings give frozen_utilization as [dict get $settings frozen_utilization], not a fraction"
+}
+if {$failures > 0} {
+  puts "floorplan: $failures failures"
+  exit 1
+}
+
 set lef_dir [file join [file normalize $::env(FLOW_BUILD)] platform lef]
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
 foreach lef [glob [file join $lef_dir asap7sc7p5t_28_*.lef] [file join $lef_dir fake*.lef]] {
@@ -30,20 +62,17 @@ foreach lef [glob [file join $lef_dir asap7sc7p5t_28_*.lef] [file join $lef_dir 
 }
 read_def $::env(CHECK_DEF)
 
-set settings_file [open $::env(CHECK_SETTINGS)]
-set settings [dict create {*}[read $settings_file]]
-close $settings_file
-
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
 # Outline
-# The core and die were fixed at RTL freeze. The netlist that the floorplan
-# step read must give a starting utilization within a point of 56%.
-set frozen_core {222.912 171.450}
-set frozen_die {227.232 175.770}
-set frozen_origin 2.16
+# The core, margin and starting utilization were frozen for the build, and
+# the netlist that the floorplan step read must start within a point of
+# that utilization.
+set frozen_origin [dict get $settings margin_um]
+set frozen_core [list [dict get $settings core_width_um] [dict get $settings core_height_um]]
+set frozen_die [lmap size $frozen_core { expr {$size + 2 * $frozen_origin} }]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_size [list [um [$core dx]] [um [$core dy]]]
@@ -67,18 +96,15 @@ if {[um [$die xMin]] != 0 || [um [$die yMin]] != 0 || \
 if {$outline_faults == 0} {
   pass [format "core %.3f x %.3f um and die %.3f x %.3f um, as frozen" {*}$core_size {*}$die_size]
 }
-foreach key {cell_area_um2 macro_area_um2} {
-  if {![dict exists $settings $key]} {
-    fail "the floorplan settings give no $key"
-  }
-}
-set util [expr {100.0 * ([dict get $settings cell_area_um2] + [dict get $settings macro_area_um2]) / \
+set cell_area [dict get $settings cell_area_um2]
+set frozen_util [expr {100.0 * [dict get $settings frozen_utilization]}]
+set util [expr {100.0 * ($cell_area + [dict get $settings macro_area_um2]) / \
   ([lindex $core_size 0] * [lindex $core_size 1])}]
-if {abs($util - 56.0) > 1.0} {
-  fail [format "starting utilization %.1f%%, not within a point of 56%%" $util]
+if {abs($util - $frozen_util) > 1.0} {
+  fail [format "starting utilization %.1f%%, not within a point of the frozen %.1f%%" $util $frozen_util]
 } else {
-  pass [format "starting utilization %.1f%% (cells %.1f um2, macros %.1f um2)" $util \
-    [dict get $settings cell_area_um2] [dict get $settings macro_area_um2]]
+  pass [format "starting utilization %.1f%% (frozen %.1f%%, cells %.1f um2, macros %.1f um2)" $util $frozen_util \
+    $cell_area [dict get $settings macro_area_um2]]
 }
 
 # Macros
@@ -180,8 +206,9 @@ if {$intruders == 0} {
 
 # Pins
 # North: m_axi_* and scan_*. West: tile_cmd_*, s_axil_*, cfg_*, clk and
-# rst_n. South: idx_* west of state_*, all in the west half. East: none.
-# Each edge uses two layers, about half its pins on each.
+# rst_n. South: idx_* west of state_*, all in the west half, so state_*
+# are the pins nearest the shadow row. East: none. Each edge uses two
+# layers, about half its pins on each.
 proc expected_edge {name} {
   foreach {pattern edge} {
     m_axi_* north scan_* north
@@ -197,6 +224,7 @@ set idx_east 0
 set state_west 1e12
 set state_east 0
 set pin_faults 0
+set pin_spans {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -222,6 +250,20 @@ foreach bterm [$block getBTerms] {
     incr pin_faults
   }
   dict lappend edge_layers $edge $layer
+  set low 1e12
+  set high -1e12
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      if {$edge in {north south}} {
+        set low [expr {min($low, [$box xMin])}]
+        set high [expr {max($high, [$box xMax])}]
+      } else {
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+      }
+    }
+  }
+  lappend pin_spans $name $edge $low $high
   set x [$shape xMin]
   if {[string match idx_* $name]} { set idx_east [expr {max($idx_east, $x)}] }
   if {[string match state_* $name]} {
@@ -259,6 +301,75 @@ dict for {edge layers} $edge_layers {
 }
 if {$pin_faults == 0} {
   pass "pins by edge: [join [lmap {edge layers} $edge_layers { format "%s %d on %s" $edge [llength $layers] [lsort -unique $layers] }] {, }]"
+}
+
+# Pins under macros
+# A macro lies along a die edge when the margin and its halo cover the gap
+# (the shadow row). A pin on that edge is under it when the pin's span
+# comes closer than the pin halo to the macro's span. Only the pins that
+# the settings list may be there, and a listed pin under no macro fails
+# too, so the list cannot go stale.
+set reach [expr {round(([dict get $settings margin_um] + [dict get $settings macro_halo_um]) * $dbu)}]
+set pin_halo [expr {round([dict get $settings pin_halo_um] * $dbu)}]
+set allowed [dict get $settings pins_under_macros]
+set macro_edges {}
+set under {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach {edge gap low high} [list \
+      south [expr {[$box yMin] - [$die yMin]}] [$box xMin] [$box xMax] \
+      west [expr {[$box xMin] - [$die xMin]}] [$box yMin] [$box yMax] \
+      north [expr {[$die yMax] - [$box yMax]}] [$box xMin] [$box xMax] \
+      east [expr {[$die xMax] - [$box xMax]}] [$box yMin] [$box yMax]] {
+    if {$gap > $reach} continue
+    dict set macro_edges $edge 1
+    foreach {name pin_edge pin_low pin_high} $pin_spans {
+      if {$pin_edge ne $edge || [dict exists $under $name]} continue
+      if {max($pin_low - $high, $low - $pin_high) < $pin_halo} {
+        set axis [expr {$edge in {north south} ? "x" : "y"}]
+        dict set under $name [format "%s (pin %s %.3f to %.3f um, macro %s %.3f to %.3f um, %s edge)" \
+          [$macro getName] $axis [um $pin_low] [um $pin_high] $axis [um $low] [um $high] $edge]
+      }
+    }
+  }
+}
+set under_faults 0
+dict for {name where} $under {
+  if {$name ni $allowed} {
+    fail "pin $name lies under macro $where"
+    incr under_faults
+  }
+}
+foreach name $allowed {
+  if {[$block findBTerm $name] eq "NULL"} {
+    fail "pins_under_macros names $name, which is no port"
+    incr under_faults
+  } elseif {![dict exists $under $name]} {
+    fail "pin $name is allowed under a macro but lies under none"
+    incr under_faults
+  }
+}
+if {$under_faults == 0} {
+  set edges [lmap edge {south west north east} {
+    if {![dict exists $macro_edges $edge]} continue
+    set edge
+  }]
+  if {[llength $edges] == 0} {
+    set edges_text "along a die edge"
+  } elseif {[llength $edges] == 1} {
+    set edges_text "along the [lindex $edges 0] edge"
+  } else {
+    set edges_text "along the [join [lrange $edges 0 end-1] {, }] and [lindex $edges end] edges"
+  }
+  if {$pin_halo > 0} {
+    set message [format "no pin within %.2f um of a macro %s" [um $pin_halo] $edges_text]
+  } else {
+    set message "no pin under a macro $edges_text"
+  }
+  if {[llength $allowed] > 0} {
+    append message " but the [llength $allowed] allowed ([join $allowed {, }])"
+  }
+  pass $message
 }
 
 # Signal layers
