@@ -1,8 +1,8 @@
 # Tile-list decoder: build, checks and sign-off
 #
 #   make ci        what CI runs on every landing
-#   make signoff   release 1.0 and revision 1.1 from a clean checkout to GDS,
-#                  then the sign-off of both
+#   make signoff   release 1.0, revision 1.1 and the compact derivative from a
+#                  clean checkout to GDS, then the sign-off of all three
 #   make model     the Murphi models (outside CI)
 
 .DEFAULT_GOAL := ci
@@ -11,6 +11,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
+COMPACT_SIGNOFF_FLAGS ?=
 CONFIG := signoff/tld.toml
 ECO_CONFIG := signoff/tld_eco.toml
 
@@ -22,13 +23,20 @@ include checks/handoff_timing.mk
 include tb/bench.mk
 include model/model.mk
 include eco/eco.mk
+include flow/compact.mk
 
-.PHONY: ci ci-function ci-early ci-checks cases-check
+.PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout cases-check
 
-# CI: function, the flow through placement, equivalence, early sign-off
-# and the project's own checks
-ci: tools-check ci-function place equiv ci-early ci-checks xcheck
-	@echo "ci: every step passed"
+# CI: function, and the flows of release 1.0 and of the compact derivative
+# through placement, each with its equivalence proof, early sign-off and
+# the project's own checks, side by side
+ci: tools-check
+	@start=$$(date +%s); \
+	$(MAKE) -O -j 3 ci-function ci-release-layout ci-compact-layout || exit 1; \
+	echo "ci: every step passed in $$(( $$(date +%s) - start )) s"
+
+ci-release-layout: place equiv ci-early ci-checks xcheck
+ci-compact-layout: compact-place compact-equiv-placed compact-early compact-ci-checks
 
 # Release 1.0 and revision 1.1 side by side
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -80,10 +88,17 @@ readme-picture: $(LAYOUT_PICTURE)
 # Sign-off: every stage from a clean checkout to GDS and the checked
 # hand-off views, the project's own checks on the final layout, then the
 # whole run
-.PHONY: signoff own-checks handoff-checks
-signoff: final handoff own-checks eco-handoff eco-own-checks eco-equiv
+.PHONY: signoff own-checks handoff-checks released-check
+signoff: final handoff own-checks eco-handoff eco-own-checks eco-equiv released-check \
+  compact-handoff compact-own-checks compact-equiv
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(COMPACT_SIGNOFF_FLAGS)
+
+# Releases 1.0 and 1.1 still come out as released: their final DEFs and
+# netlists equal those of run 010.
+released-check: final eco-final
+	sha256sum -c runs/released.sha256
 
 # The views are built by the flow, then checked against the layout.
 handoff:
