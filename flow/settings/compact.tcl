@@ -45,10 +45,14 @@ set pin_groups {
 set pins_under_macros {}
 
 # Power grid offsets from the core's west and south edges
-# Ten M9 pairs (21.6 um pitch, 4.2 um from the VDD strap's west edge to the
-# VSS strap's east edge) span 198.6 um; at 6.16 um they leave 6.16 um at
-# each edge of the 210.924 um core. M7 takes the same offset, so every
-# other M7 pair lies under an M9 pair. M8 keeps release 1.0's 4.0 um.
-set m7_offset 6.16
+# Ten M9 pairs fit (21.6 um pitch, 4.2 um from a VDD strap's west edge to
+# its VSS strap's east edge). The drop is worst in the shadow banks, so the
+# pairs are set by them: at 7.82 um a pair is centred on the abutted banks 5
+# and 6, and the others fall on bank 0's west edge, bank 1, bank 4 and bank
+# 7, 4.5 um from the east edge. Centred on the core (6.16 um), bank 7 had
+# VSS on its west edge only and dropped 1.53% (run 012). M7 takes the same
+# offset, so every other M7 pair lies under an M9 pair. M8 keeps release
+# 1.0's 4.0 um.
+set m7_offset 7.82
 set m8_offset 4.0
-set m9_offset 6.16
+set m9_offset 7.82
