@@ -282,3 +282,75 @@ was fixed before the ECO was written.
      - The first whole sign-off of ``tld_eco`` runs with ``--record`` and the
        file is committed before the release run.
      - Runs 010 and 011.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+The plan of the compact derivative (revision 1.1's function on a tenth less
+die, with a fresh synthesis and layout) was reviewed by working cases through
+it with the requirements, the whole plan and release 1.0's documents and
+scripts. The outline, the 62.5% and 67.5% utilizations and the 27.4 um west
+strip were recomputed and hold. Five faults were shown, and the plan was
+fixed before the derivative was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - With release 1.0's M9 offset (2.0 um) and pitch (21.6 um) on a
+       210.924 um core, the last VDD strap ends near 199 um, so the east
+       12 to 15 um over the east macros of pairs 3 and 7 and bank 7 has no
+       M9 strap. Run 006 measured such a grid at 2.01%, while release 1.0's
+       integration notes leave the block 1.22% on VDD and 1.14% on VSS.
+     - high
+     - The derivative's settings put the M9 and M7 straps at 7.82 um, found
+       by the drop study: ten M9 pairs, one centred on the abutted banks 5
+       and 6 and one over bank 7, 4.5 um from the east edge, and every other
+       M7 pair under an M9 pair. The drop must stay within release 1.0's
+       share.
+     - The drop study on the derivative's placed layout and sign-off's
+       ``ir`` (runs 012 and 013), and the integration notes.
+   * - C2
+     - The flow puts views in ``$(BUILD_DIR)/../handoff``. With the
+       derivative's stages in ``build/compact``, its views would land in
+       ``build/handoff`` and release 1.0's pin-table and timing-model faults
+       would then run on them.
+     - medium
+     - The derivative builds in ``build/compact/flow``, so its views go to
+       ``build/compact/handoff``, and it has a pin table of its own
+       (``doc/integration_pins_compact.rst``).
+     - ``make signoff`` from a clean checkout with all three configurations
+       passing (run 013).
+   * - C3
+     - The shadow row starts near x = 99.8 um on the compact die. Pins kept
+       over the west 110 um would put 22 to 37 state pins under bank 0,
+       where only M5 and M7 over the macro or the 2.16 um margin can reach
+       them.
+     - medium
+     - The south pins end 5 um west of the shadow row, ``state_*`` nearest
+       it. The floorplan check fails on a pin within the build's pin halo of
+       a macro along its edge, unless the build's settings list it (release
+       1.0 lists its five).
+     - The floorplan check, seen to fail on ``state_valid`` moved under bank
+       0 (the ``pin_under_macro`` fault), and the derivative's routing.
+   * - C4
+     - The floorplan check holds every DEF to the 222.912 x 171.450 um core
+       and 56%, so the derivative at 210.924 x 162.270 um and 62.5% fails
+       three rules in CI on its first landing.
+     - medium
+     - The check reads the frozen core, die and utilization from each
+       build's floorplan settings. Release 1.0's values are unchanged.
+     - The floorplan check on all three builds in ``make signoff`` and in CI
+       on the two placed ones.
+   * - C5
+     - CI proves only release 1.0's placed netlist, so a synthesis, scan or
+       repair fault in the derivative would land unproved.
+     - low
+     - CI proves the derivative's placed netlist against revision 1.1's RTL.
+     - CI (``make compact-equiv-placed``).

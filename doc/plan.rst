@@ -385,10 +385,10 @@ rows (0.27 um) and sites (0.054 um), that is a core of 222.9 x 171.45 um
 (38,218 um2), and with a margin of 2.16 um on each side a die of 227.2 x
 175.8 um (39,941 um2). The trial netlist of run 001 gave 223.2 x 171.7 um.
 
-From the freeze on, the outline is a fixed rectangle written into the
-floorplan script, so that a new synthesis or an ECO netlist changes only the
-starting utilization, which the floorplan step prints and the floorplan check
-holds to within a point of 56%. The check also holds the placed and routed
+From the freeze on, the outline is a fixed rectangle in the build's
+floorplan settings (``flow/settings/release.tcl``), so that a new synthesis or
+an ECO netlist changes only the starting utilization, which the floorplan step
+prints and the floorplan check holds to within a point of 56%. The check also holds the placed and routed
 design to the frozen core and die. The core's corner sits on a
 2.16 um step, the least common multiple of the row height and the M4 track
 pitch, so that every macro placed on the step lands on a row with its pins on
@@ -410,7 +410,7 @@ shadow row          banks 0 to 7, 10 um        0 (flush     8 x 8.96 + 4 x 10
 ==================  =========================  ===========  ====================
 
 The buffer macros are 42 um tall, so the channel between the buffer rows is
-16.3 um, the gap above the shadow banks 12 um, and the north strip 19.3 um.
+16.3 um, the gap above the shadow banks 9.8 um, and the north strip 19.3 um.
 Back-to-back pairs stand 0.54 um apart, since the macro width rounds up to
 whole sites and abutted pairs left 0.02 um between their M4 shapes.
 The north strip holds the prefetcher, the R register and the AR issue under
@@ -484,3 +484,83 @@ freed sites around the configuration logic near the west edge, the two taps
 of ``idx_valid`` and ``state_valid`` next to their port buffers on the south
 edge, and the 32 flops onto clk chain 2 and seven leaves of the clk tree.
 Ports, pins, outline, macro placement and the power grid are those of 1.0.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is revision 1.1's RTL on a die a tenth smaller than release
+1.0's, for a chip that wants the block smaller. It is synthesized again with
+the release's script and laid out afresh by the release flow, with its own
+settings (``flow/settings/compact.tcl``) in its own build folder
+(``build/compact/flow``). Registers, latencies and throughput are revision
+1.1's, and every limit of release 1.0 holds but the die, which must be at most
+35,946 um2.
+
+The shape stays 1.3 wide to 1 tall with the 2.16 um margin. The largest such
+core on the site (0.054 um) and row (0.27 um) grid is 210.924 x 162.270 um
+(3,906 sites by 601 rows, 34,227 um2), and the die is 215.244 x 166.590 um
+(35,858 um2). One more row would need a die of 35,979 um2. On the frozen
+synthesis figures (7,150 um2 of cells and 14,236 um2 of macros) the starting
+utilization is 62.5%, against release 1.0's 56%, and the floorplan check
+holds the derivative to 62.5% within a point.
+
+The core loses 12.0 um of width and 9.2 um of height. The macro rows are
+kept as they are (183.5 um buffer rows and a 113.3 um shadow row, all flush
+east), because their pair channels are as full as the strips around them and
+the data flow between the rows does not change. The width therefore comes out
+of the west strip alone, and the height out of the three horizontal strips. We
+sized each strip from what release 1.0's routed layout holds there
+(``flow/strip_study.py`` on run 010's final DEF): its cells should fill at
+most about 55% of it (the west strip ran at 51% in release 1.0), and its
+busiest horizontal layer should be at most about 85% used at its busiest cut.
+Heights come in steps of 2.16 um, on which the macro rows must stand.
+
+==================  =======  =====================  =====================  ============  =======
+strip               1.0 um   1.0 cells (share)      busiest layer, 1.0     needs         2.0 um
+==================  =======  =====================  =====================  ============  =======
+north strip         19.29    1,237 um2 (29%)        M4: 223 of 402 tracks  12.6 (M4)     12.27
+row channel         16.32    1,379 um2 (46%)        M4: 247 of 340         13.9 (M4)     14.16
+gap above shadows   9.84     397 um2 (36%)          M4: 165 of 205         9.3 (M4)      9.84
+west strip          39.42    2,013 um2 (51%)        M3: 419 of 1,095       see below     27.43
+south-west          109.62   1,544 um2 (27%)        M3: 496 of 3,045       rest          97.63
+pair channels       12.0     up to 270 um2 (53%)    M5: 189 of 250         kept          12.0
+==================  =======  =====================  =====================  ============  =======
+
+The three horizontal strips need 35.9 um of the 36.27 um that is left
+between the macro rows. The gap above the shadow row keeps its 9.84 um, which
+its M4 wires need, the row channel takes the next step above its need
+(14.16 um), and the north strip gets the rest (12.27 um). There the busiest
+M4 cut is 87% used, but M2 and M6 beside it are under 60%. The buffer rows
+now stand at 54.0 um and 110.16 um.
+
+The west strip is set by the width, at 27.43 um. At 98 um tall it can take
+about 1,480 um2 at 55%, so about 500 um2 of the cells that release 1.0
+placed there (configuration registers, tile command logic and the leftovers
+of the buffer pairs' write logic) must go north or south. The south-west,
+97.6 x 51.8 um with 1,544 um2, has room for about 1,200 um2 more, so we let
+the placer move them. The west strip's vertical wires use 38% of its M3
+tracks in release 1.0, and would use 55% at the new width. A narrower pair
+channel (10.8 um) would give the west strip 9.5 um back, but pair channel 2
+of the lower row already has 189 wires on its 250 M5 tracks, so the pair
+channels stay at 12 um.
+
+Pins keep their edges, layers and order. North and west pins keep release
+1.0's fractions of their edges. The shadow row now starts at x = 99.79 um,
+so the south pins end 5 um west of it, with ``idx_*`` from x = 4.3 um and
+``state_*`` nearest the shadow row. The two groups share the stretch by their
+counts (151 and 145 pins), about 0.3 um a pin, so 0.6 um on each of M5 and
+M7. No pin lies under a macro, and the floorplan check fails if one does.
+
+The power grid keeps its widths and pitches. With release 1.0's offsets the
+last M9 pair would end 12 to 15 um short of the east edge, over the east
+macros of pairs 3 and 7 and bank 7. Ten M9 pairs fit the new width, and their
+offset was set by the drop study (run 012), which solves the grid of a placed
+layout with the instance powers of a sign-off run. The shadow banks are where
+the drop is worst, because each draws 1.2 mW from a macro 9 um wide. Centred
+on the core (6.16 um), the pairs left bank 7 with a VSS strap on its west
+edge only, and it dropped 1.53%. At 7.82 um a pair is centred on the abutted
+banks 5 and 6, and the others fall on bank 0's west edge, bank 1, bank 4 and
+bank 7, 4.5 um from the east edge. The study then gave 1.21% on VDD and 1.13%
+on VSS, within the 1.22% and 1.14% that release 1.0's integration notes leave
+the block. M7 takes the same offset, which keeps every other M7 pair under an
+M9 pair, and M8 keeps 4.0 um.
