@@ -18,6 +18,7 @@ HANDOFF_LIB_DIR ?= $(BUILD_DIR)/platform/lib
 HANDOFF_SPEFS ?= $(HANDOFF_DIR)/tld.spef $(foreach corner,SS FF TT,$(BUILD_DIR)/views/tld_$(corner).spef)
 HANDOFF_SDCS ?= $(HANDOFF_DIR)/tld_func.sdc $(HANDOFF_DIR)/tld_shift.sdc
 PIN_TABLE ?= $(HANDOFF_PROJECT_DIR)/doc/integration_pins.rst
+PIN_TABLE_TITLE ?= Block pins
 
 .PHONY: handoff-check-lef handoff-check-netlist pin-table pin-table-check
 
@@ -31,7 +32,7 @@ handoff-check-netlist:
 	  --out $(HANDOFF_CHECK_DIR)/netlist --jobs $(HANDOFF_CHECK_JOBS)
 
 pin-table:
-	python3 $(HANDOFF_PROJECT_DIR)/checks/pin_table.py --def $(HANDOFF_DEF) --out $(PIN_TABLE)
+	python3 $(HANDOFF_PROJECT_DIR)/checks/pin_table.py --def $(HANDOFF_DEF) --title "$(PIN_TABLE_TITLE)" --out $(PIN_TABLE)
 
 pin-table-check:
-	python3 $(HANDOFF_PROJECT_DIR)/checks/pin_table.py --def $(HANDOFF_DEF) --check $(PIN_TABLE)
+	python3 $(HANDOFF_PROJECT_DIR)/checks/pin_table.py --def $(HANDOFF_DEF) --title "$(PIN_TABLE_TITLE)" --check $(PIN_TABLE)

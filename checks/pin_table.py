@@ -151,13 +151,13 @@ def supply_rows(design):
     return rows
 
 
-def render(design):
+def render(design, title):
     dbu = design.dbu
     die = design.die
     pins = signal_pins(design)
     supply_layers = sorted({layer for pin in design.pins.values() if pin["use"] in ("POWER", "GROUND")
                             for layer, _ in pin["shapes"]})
-    lines = [HEADER, "", "Block pins", "==========", ""]
+    lines = [HEADER, "", title, "=" * len(title), ""]
     lines += paragraph(
         "The signal pins of ``%s`` sit on the die's edges, and the supply pins are straps on %s over the core."
         " The die is %s x %s um. A position is the centre of a pin in um from the die's lower left corner,"
@@ -216,6 +216,7 @@ def render(design):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--title", default="Block pins")
     target = parser.add_mutually_exclusive_group(required=True)
     target.add_argument("--out", help="write the table here")
     target.add_argument("--check", help="compare the committed table with a fresh run")
@@ -223,7 +224,7 @@ def main():
 
     try:
         design = read_def(options.def_file, pins_only=True)
-        text = render(design)
+        text = render(design, options.title)
     except (OSError, Unparsed, ValueError, KeyError, IndexError) as problem:
         print("FAIL: can't make the pin table from %s: %s" % (options.def_file, problem))
         return 1

@@ -10,6 +10,7 @@ COMPACT_FLOW := $(COMPACT_DIR)/flow
 COMPACT_SETTINGS := $(PROJECT_DIR)/flow/settings/compact.tcl
 COMPACT_CONFIG := signoff/tld_compact.toml
 COMPACT_PIN_TABLE := doc/integration_pins_compact.rst
+COMPACT_PIN_TITLE := Block pins of the compact derivative
 COMPACT_SYNTH := $(COMPACT_FLOW)/synth/tld_synth.v
 COMPACT_PLACED_DEF := $(COMPACT_FLOW)/place/tld_placed.def
 COMPACT_PLACED_NETLIST := $(COMPACT_FLOW)/place/tld_placed.v
@@ -35,13 +36,13 @@ compact-final: $(ECO_DESIGN)
 # table
 compact-handoff: compact-final
 	$(COMPACT_FLOW_MAKE) handoff
-	$(MAKE) -k -j 3 handoff-checks $(COMPACT_VARS) PIN_TABLE=$(COMPACT_PIN_TABLE)
+	$(MAKE) -k -j 3 handoff-checks $(COMPACT_VARS) PIN_TABLE=$(COMPACT_PIN_TABLE) PIN_TABLE_TITLE="$(COMPACT_PIN_TITLE)"
 
 compact-pin-table:
-	$(MAKE) pin-table $(COMPACT_VARS) PIN_TABLE=$(COMPACT_PIN_TABLE)
+	$(MAKE) pin-table $(COMPACT_VARS) PIN_TABLE=$(COMPACT_PIN_TABLE) PIN_TABLE_TITLE="$(COMPACT_PIN_TITLE)"
 
 compact-pin-table-check:
-	$(MAKE) pin-table-check $(COMPACT_VARS) PIN_TABLE=$(COMPACT_PIN_TABLE)
+	$(MAKE) pin-table-check $(COMPACT_VARS) PIN_TABLE=$(COMPACT_PIN_TABLE) PIN_TABLE_TITLE="$(COMPACT_PIN_TITLE)"
 
 compact-handoff-check-%:
 	$(MAKE) handoff-check-$* $(COMPACT_VARS)
