@@ -31,20 +31,24 @@ The placer did what the derivation expected with the west strip. It kept
 south-west took the rest (45% against 27%). Every channel's busiest layer
 stayed under three quarters of its tracks.
 
-=================  ===========================  ===========================
-strip              release 1.0 (run 010)        trial 1
-=================  ===========================  ===========================
-north strip        19.29 um, 29%, M4 223 / 402  12.27 um, 37%, M4 175 / 256
-row channel        16.32 um, 46%, M4 247 / 340  14.16 um, 48%, M4 207 / 295
-gap above shadows  9.84 um, 36%, M4 165 / 205   9.84 um, 39%, M4 138 / 205
-west strip         39.42 um, 51%, M3 419 / 1095 27.43 um, 53%, M3 281 / 762
-south-west         109.6 um, 27%                97.6 um, 45%
-pair channels      at most 53%, M5 189 / 250    at most 55%, M5 192 / 250
-=================  ===========================  ===========================
+=================  ============================  ============================
+strip              release 1.0 (run 010)         trial 1
+=================  ============================  ============================
+north strip        19.29 um, 29%, M4 223 / 402   12.27 um, 37%, M4 175 / 256
+row channel        16.32 um, 46%, M4 247 / 340   14.16 um, 48%, M4 207 / 295
+gap above shadows  9.84 um, 36%, M4 165 / 205    9.84 um, 39%, M4 138 / 205
+west strip         39.42 um, 51%, M3 419 / 1095  27.43 um, 53%, M3 281 / 762
+south-west         109.6 um, 27%                 97.6 um, 45%
+pair channels      at most 53%, M5 189 / 250     at most 55%, M5 192 / 250
+global routes      no overflow                   no overflow, 18.9% used
+setup at SS        +41.4 ps (sign-off)           +28.4 ps (sign-off)
+hold at SS, FF     +25.5, +7.4 ps                +26.3, +7.7 ps
+drop VDD, VSS      1.22%, 1.14%                  1.20%, 1.53%
+=================  ============================  ============================
 
-Each entry gives the width, the share of the area that cells fill, and the
-most wire segments along the strip at one cut on its busiest layer against
-the tracks that its width offers.
+For a strip, each entry gives the width, the share of the area that cells
+fill, and the most wire segments along the strip at one cut on its busiest
+layer against the tracks that its width offers.
 
 The drop on VSS broke the block's share (1.14%). The worst node was shadow
 bank 7 at x = 208.6 um, 10.7 mV, with banks 1 and 2 next at 8.1 mV. With
