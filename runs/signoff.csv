@@ -17,6 +17,24 @@ tld,setup_slack_ns,0.041416
 tld,synth_cells,51881
 tld,timed_endpoints,55413
 tld,wire_length_um,585144
+tld_compact,bench_branch_request_cycles,5
+tld_compact,bench_indices_per_cycle,3.41
+tld_compact,bench_line_bound_records_per_cycle,0.77
+tld_compact,bench_slow_indices_per_cycle,2.06
+tld_compact,bench_target_record_cycles,5
+tld_compact,bench_tile_switch_cycles,0
+tld_compact,cell_area_um2,8880.23
+tld_compact,core_area_um2,34226.6
+tld_compact,die_area_um2,35857.5
+tld_compact,excepted_endpoints,0
+tld_compact,exceptions,1
+tld_compact,hold_slack_ns,0.006701
+tld_compact,period_ns,1.25
+tld_compact,power_mw,112.83
+tld_compact,setup_slack_ns,0.035073
+tld_compact,synth_cells,51943
+tld_compact,timed_endpoints,55573
+tld_compact,wire_length_um,593984
 tld_eco,bench_branch_request_cycles,5
 tld_eco,bench_indices_per_cycle,3.41
 tld_eco,bench_line_bound_records_per_cycle,0.77

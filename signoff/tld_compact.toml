@@ -11,6 +11,14 @@ synth = "build/compact/flow/synth/tld_synth.v"
 def = "build/compact/flow/final/tld_final.def"
 gds = "build/compact/flow/final/tld_final.gds"
 
+# The block's share of the static drop, from release 1.0's integration
+# notes: 1.22% on VDD and 1.14% on VSS. The figure is the worse rail, so this
+# goal holds both rails to the VDD share; the VSS figure is read from the
+# run's drop report.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.22
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tld_func.sdc"]
