@@ -7,7 +7,9 @@ one at 400 MHz (``cfg_clk``). The chip has one such block. Its ports and
 registers are specified in the Tile-list decoder interface specification,
 and its construction in the Tile-list decoder plan. These notes give what
 the engineer who places it in the GPU needs. Figures come from run 007, the
-closure run, unless a line says otherwise.
+closure run, unless a line says otherwise. Release 2.0, the compact
+derivative, is a smaller block of the same function (215.244 x 166.590 um),
+and the last section gives what it changes.
 
 Hand-off views
 --------------
@@ -255,3 +257,87 @@ constraints, and the hand-off checks pass on the 1.1 views. The tightest
 output is still ``m_axi_arvalid`` against ``cfg_clk``, whose block slack at
 SS fell from +29.7 to +23.5 ps. A chip that was timed with the 1.0 models
 must be timed again with the 1.1 models before it takes the 1.1 views.
+
+Release 2.0, the compact derivative
+-----------------------------------
+
+Release 2.0 is revision 1.1's function on a die a tenth smaller, for chips
+that need the block smaller. Its RTL, registers, ``ID`` (0x544C4402),
+latencies and ports are revision 1.1's. It was synthesized and laid out
+afresh, so its views replace revision 1.1's as a whole. ``make
+compact-handoff`` builds them into ``build/compact/handoff`` and runs the same
+checks as on release 1.0's views, against the derivative's own pin table.
+Figures in this section come from run 013 unless a line says otherwise.
+
+==========================  ==========================  ==========================
+item                        release 1.0 and 1.1         release 2.0
+==========================  ==========================  ==========================
+die                         227.232 x 175.770 um        215.244 x 166.590 um
+                            (39,941 um2)                (35,858 um2)
+core, from (2.16, 2.16) um  222.912 x 171.450 um        210.924 x 162.270 um
+M9 straps (VDD, VSS)        11 pairs, first VDD at      10 pairs, first VDD at
+                            x = 4.16 um                 x = 9.98 um
+M8 straps                   first VDD at y = 6.16 um    first VDD at y = 6.16 um
+drop VDD, VSS (block)       1.22%, 1.14%                1.21%, 1.13%
+==========================  ==========================  ==========================
+
+Pins are on the same edges, on the same layers and in the same order as in
+releases 1.0 and 1.1, and every pin has the same name and direction. Their
+positions differ, since the edges are shorter. North and west pins keep
+their fractions of the edge, so they move by about 5% towards the south-west
+corner. The south pins are closer together (about 0.3 um a pin, 0.6 um on
+each of M5 and M7) and run from x = 4.5 to 94.6 um, ending 5 um west of the
+shadow row, and no pin lies under a macro. The positions are in the generated
+pin table Block pins of the compact derivative, which
+``compact-pin-table-check`` compares with the final DEF.
+
+The supply straps keep release 1.0's widths and pitches (1.6 um on M8 at
+10.8 um and on M9 at 21.6 um, VSS 2.6 um east or north of its VDD strap).
+The M9 pairs were moved for the new width, so the chip's grid must land on
+the new positions, which the pin table lists. The block's own drop is within
+release 1.0's share, so the chip may still drop 1.78% on VDD and 1.86% on
+VSS at the block. The halo and the rule that the chip routes no signal over
+the block are as in release 1.0.
+
+Mean clock insertion is 224 ps for ``clk`` and 233 ps for ``cfg_clk`` at SS, and 132 and 129 ps at FF. The clocks are balanced as in release
+1.0, so the chip needs no offset between ``clk`` and ``cfg_clk``.
+
+The timing models are new, and every arc moved. The table gives, by
+interface, the worst port slack of revision 1.1 and of release 2.0 at SS, and
+the largest loss at any one port, as ``checks/port_slack_diff.py`` reads them
+from the two builds' ``handoff-check-timing`` results (revision 1.1 from run
+010, release 2.0 from run 013). Setup is given at SS and hold at FF. These slacks count
+the port delays of the functional constraints from the clock ports, as the
+models do, so they include the clock insertion and are lower than
+sign-off's, which counts them from the registers' mean arrival. Sign-off's
+slack check passes on every port of both builds.
+
+======================  ============  ========  ==========  ==========  =========================
+interface               check         clock     1.1 worst   2.0 worst   largest loss, at
+======================  ============  ========  ==========  ==========  =========================
+fabric read port        setup at SS   clk       -79.8 ps    -71.7 ps    139 ps, ``m_axi_arid[3]``
+fabric read port        setup at SS   cfg_clk   -25.8 ps    -70.1 ps    94 ps, ``m_axi_arvalid``
+tile commands           setup at SS   clk       +104.6 ps   +131.5 ps   138 ps, ``tile_cmd_addr[4]``
+configuration port      setup at SS   cfg_clk   +747.9 ps   +828.5 ps   48 ps, ``s_axil_wvalid``
+index link              setup at SS   clk       +159.6 ps   +129.8 ps   73 ps, ``idx_data[43]``
+state link              setup at SS   clk       +106.3 ps   +113.1 ps   18 ps, ``state_data[118]``
+resets                  setup at SS   clk       +608.7 ps   +597.7 ps   11 ps, ``rst_n``
+scan                    setup at SS   clk       -15.5 ps    +3.6 ps     129 ps, ``scan_out[12]``
+fabric read port        hold at FF    clk       -97.8 ps    -87.7 ps    49 ps, ``m_axi_rid[2]``
+tile commands           hold at FF    clk       -101.2 ps   -85.1 ps    74 ps, ``tile_cmd_addr[32]``
+configuration port      hold at FF    cfg_clk   -118.0 ps   -111.7 ps   17 ps, ``s_axil_wready``
+index link              hold at FF    clk       -89.7 ps    -84.8 ps    39 ps, ``idx_data[94]``
+state link              hold at FF    clk       -82.1 ps    -98.9 ps    23 ps, ``state_valid``
+resets                  hold at FF    cfg_clk   -91.4 ps    -104.1 ps   16 ps, ``cfg_rst_n``
+scan                    hold at FF    clk       -76.1 ps    -77.6 ps    59 ps, ``scan_out[14]``
+======================  ============  ========  ==========  ==========  =========================
+
+A chip that was timed with the 1.1 models must be timed again with the 2.0
+models. Single ports moved by up to 139 ps either way, while the worst of
+most interfaces moved by less than 35 ps, because the new placement put
+different registers at the end of each interface's paths. The worst loss of
+an interface's worst port is on ``m_axi_arvalid`` against ``cfg_clk``. In
+release 2.0 its latest path starts at the prefetcher's read-issue flop
+(``u_prefetch.ar_valid``) and reaches the pin through a chain of small
+inverters, which repair left as it was because the path meets sign-off's
+budget counted from the registers' mean arrival.

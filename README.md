@@ -8,50 +8,54 @@ It is built for ASAP7 at 800 MHz with eight tile contexts, 16
 `fakeram_256x64` chunk-buffer macros and 8 `fakeram7_256x34` shadow banks, on
 the memory release that withdrew `fakeram_256x128`.
 
-<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, revision 1.1">
+<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 2.0">
 
-The picture is the routed block of revision 1.1 (run 010). **Release 1.1 is
-commit 6aced97**, and **release 1.0 is commit c6fcb21**. Revision 1.1 adds the
-`OUTPUT_STALLS` counter (offset 0x02C) and reads 0x544C4402 from `ID`. It was
-made as a functional ECO on release 1.0's routed database, which `make` still
-rebuilds bit for bit. `make signoff` from a clean checkout gives SIGNOFF PASS
-for both configurations (run 010), and `signoff run signoff/tld_eco.toml
---release` on the release commit passes with nothing open (run 011).
+The picture is the routed block of release 2.0, the compact derivative (run
+013). **Release 2.0** has revision 1.1's function on a die of 35,858 um2, a tenth less than release 1.0's 39,941 um2, from a fresh
+synthesis and layout with settings of its own. **Release 1.1 is commit
+6aced97** (the `OUTPUT_STALLS` counter at 0x02C and `ID` 0x544C4402, made as
+a functional ECO on release 1.0's routed database), and **release 1.0 is
+commit c6fcb21**. `make` still rebuilds both bit for bit, and `make signoff`
+checks that. `make signoff` from a clean checkout gives SIGNOFF PASS for all
+three configurations (run 013). The release run, `signoff run
+signoff/tld_compact.toml --release`, is made on the commit that holds run
+013's records (run 014).
 
 ## Targets and results
 
-Release 1.0's figures come from run 007 (a clean checkout of commit 69934bc);
-run 010 rebuilt the same layout and gave the same figures. Revision 1.1's come
-from run 010 (`make signoff` from a clean checkout of commit 4a1abaf), whose
-sign-off of `signoff/tld_eco.toml` holds the same locked limits.
+Release 1.0's figures come from run 007 and revision 1.1's from run 010;
+run 013 rebuilt both and gave the same figures. Release 2.0's come from run
+013 (`make signoff` from a clean checkout of commit b7e190d), whose sign-off
+of `signoff/tld_compact.toml` holds release 1.0's locked limits with the
+die at most 35,946 um2.
 
-| target | limit | release 1.0 (run 007) | release 1.1 (run 010) |
-|---|---|---|---|
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF |
-| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup |
-| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 |
-| branch decode to read request | at most 5 cycles | 5 | 5 |
-| target beat to first decoded record | at most 6 cycles | 5 | 5 |
-| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed |
-| SLVT share | at most 32% of cells | 5.6% | 5.6% |
-| outline, fixed at RTL freeze | die at most 39,941 um2, 56% starting utilization | 227.232 x 175.770 um = 39,941 um2, 56.0% | the same outline and pins |
-| static IR drop | at most 3% a rail | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS |
-| withdrawn 256x128 macro | no instance | none | none |
-| router and DRC markers | none | 0 and 0 | 0 and 0 |
-| LVS, clock checks, electrical | pass | pass | pass |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) |
+|---|---|---|---|---|
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF |
+| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup |
+| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 |
+| branch decode to read request | at most 5 cycles | 5 | 5 | 5 |
+| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 |
+| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed |
+| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% |
+| die | at most 39,941 um2 (2.0: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 |
+| starting utilization | 56% (2.0: 62.5%), within a point | 56.0% | the same | 62.5% |
+| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS |
+| withdrawn 256x128 macro | no instance | none | none | none |
+| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 |
+| LVS, clock checks, electrical | pass | pass | pass | pass |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 
-Placed counts leave out 6,272 taps and the fill (89,352 cells in 1.0,
-89,240 in 1.1). The block draws 113.0 mW at TT on the workload in 1.0 and
-113.0 mW in 1.1, about 96.5 mW of it in the macros. The placed count is
-over the estimate because eight contexts are needed for the 24 macros that the
-requirements fix (run 001).
+Placed counts leave out taps and fill. The block draws 113.0 mW at TT on
+the workload in 1.0 and 1.1, and 112.8 mW in 2.0, about 96.5 mW of it in the
+macros. The placed count is over the estimate because eight contexts are
+needed for the 24 macros that the requirements fix (run 001).
 
-The ECO has targets of its own in `signoff/tld_eco.toml`, on the figures of
-its `[frozen]` comparison with release 1.0's layout (run 010). Its estimate
-is derived in run 010's record.
+The ECO of revision 1.1 has targets of its own in `signoff/tld_eco.toml`, on
+the figures of its `[frozen]` comparison with release 1.0's layout (run 010).
+Its estimate is derived in run 010's record.
 
 | ECO figure | goal | run 010 |
 |---|---|---|
@@ -67,26 +71,54 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and
-`coverage` checks of release 1.0 (`signoff/tld.toml`) and revision 1.1
-(`signoff/tld_eco.toml`) side by side, the flow through placement (which
+It runs three jobs side by side. The first is the sign-off command's `lock`,
+`design`, `bench`, `mutants` and `coverage` checks of release 1.0
+(`signoff/tld.toml`) and revision 1.1 (`signoff/tld_eco.toml`), themselves
+side by side. The second is release 1.0's flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence proof of the placed
 netlist against the RTL, `signoff run --early` on the placed DEF, the
 four-state X check, the scan shift through every chain, the cases checks of
 both revisions, and the project's floorplan, SLVT, constraint-log and
-withdrawn-macro checks. On commit eef5d57 it took 11 minutes on this
-machine from a clean clone, 304 s of it for the two configurations'
-function checks side by side. `make model` runs the Murphi models, outside
-CI.
+withdrawn-macro checks. The third is the same for the compact derivative:
+its synthesis and placement, the proof of its placed netlist against
+revision 1.1's RTL, its early run, and its floorplan, SLVT, constraint-log
+and withdrawn-macro checks. On commit 75f35c9 it took 8 minutes 51 seconds
+from a clean clone on this machine, otherwise idle: 524 s for `make ci`, of
+which the function checks, the longest of the three jobs, took 391 s. `make
+model` runs the Murphi models, outside CI.
 
-`make signoff` rebuilds everything from a clean checkout and signs off both
-configurations, one after the other: release 1.0's synthesis and layout to
-GDS, its hand-off views and checks and its own checks (scan shift through all
-16 chains, the four-state X check, SLVT share, floorplan with the frozen
-outline, clock balance and insertion, the withdrawn macro); then revision
-1.1's ECO with its views, checks, own checks and equivalence proof; then the
-two sign-off runs. It took 88 minutes on eight threads in run 010.
+`make signoff` rebuilds everything from a clean checkout and signs off the
+three configurations one after the other: release 1.0's synthesis and
+layout to GDS, its hand-off views and checks and its own checks (scan shift
+through all 16 chains, the four-state X check, SLVT share, floorplan with
+the frozen outline, clock balance and insertion, the withdrawn macro); then
+revision 1.1's ECO with its views, checks, own checks and equivalence proof;
+the check that both final DEFs and netlists equal run 010's
+(`runs/released.sha256`); then the compact derivative with its views,
+checks, own checks and equivalence proof; then the three sign-off runs. It
+took 136 minutes on eight threads in run 013.
+
+### The compact derivative
+
+Release 2.0 is built by the release flow's own scripts from revision 1.1's
+source (the patched copy that `eco-source` makes), in `build/compact/flow`.
+Its outline, macro rows, pin stretches and grid offsets are in
+`flow/settings/compact.tcl`, release 1.0's in `flow/settings/release.tcl`,
+and the flow reads the file that `FLOW_SETTINGS` names. The plan's section
+Compact derivative derives each strip of the floorplan from what release
+1.0's layout holds there (`flow/strip_study.py`), and run 012 records the
+two trials and the drop study that set the grid offset.
+
+| step | make target | what it does |
+|---|---|---|
+| placement | `compact-place` | synthesis of the patched copy with the release's script, floorplan, placement |
+| layout | `compact-final` | clock trees, routing, final files and GDS |
+| views | `compact-handoff` | views in `build/compact/handoff`, checked as release 1.0's are, with the pin table `doc/integration_pins_compact.rst` |
+| checks | `compact-own-checks`, `compact-equiv` | the project's own checks of the final layout, and the proof of the final netlist against revision 1.1's RTL |
+| CI | `compact-ci-checks`, `compact-equiv-placed`, `compact-early` | the checks, the proof and `--early` on the placed layout |
+
+### Revision 1.1
 
 Revision 1.1 is built as an ECO, the way a released block is changed.
 Release 1.0's `rtl/`, `tb/`, `model/` and `tests/cases/` stay as released.
@@ -110,12 +142,14 @@ rebuilt by make from committed files.
 
 ## Hand-off
 
-`make handoff` builds release 1.0's views into `build/handoff`, and `make
-eco-handoff` builds revision 1.1's into `build/eco/handoff`, each from its
+`make handoff` builds release 1.0's views into `build/handoff`, `make
+eco-handoff` revision 1.1's into `build/eco/handoff`, and `make
+compact-handoff` release 2.0's into `build/compact/handoff`, each from its
 routed database, and checks each view against its layout. The Integration
 notes in `doc/` give the pins, supply, clocks, resets, halo and memory map,
-and what revision 1.1 changes for the integrator: the register map and `ID`,
-and the timing-model arcs that moved. Nothing changes at the pins.
+and what each later release changes for the integrator: for 1.1 the
+register map, `ID` and the arcs that moved, for 2.0 the outline, pin
+positions, straps, drop and arcs.
 
 | view | file | check |
 |---|---|---|
@@ -126,11 +160,12 @@ and the timing-model arcs that moved. Nothing changes at the pins.
 | netlist without physical cells, final netlist | `tld.v`, `tld_final.v` | `handoff-check-netlist` |
 | parasitics | `tld.spef` | `handoff-check-netlist` |
 | constraints of each mode | `tld_func.sdc`, `tld_shift.sdc` | `handoff-check-netlist` |
-| pin table | `doc/integration_pins.rst` (generated) | `pin-table-check`, on both revisions |
+| pin table | `doc/integration_pins.rst` (1.0 and 1.1), `doc/integration_pins_compact.rst` (2.0), both generated | `pin-table-check`, `compact-pin-table-check` |
 
 Every check of the project's own has a `[[fault]]` entry in
-`signoff/tld.toml` or `signoff/tld_eco.toml` that plants its bad input; the
-sign-off run's `faults` check sees each one fail.
+`signoff/tld.toml`, `signoff/tld_eco.toml` or `signoff/tld_compact.toml`
+that plants its bad input; the sign-off run's `faults` check sees each one
+fail.
 
 ## Layout of the repository
 
@@ -141,31 +176,47 @@ sign-off run's `faults` check sees each one fail.
 | `model/` | reference model, case generator, Murphi models |
 | `eco/` | revision 1.1: the RTL and bench patches, and the ECO's make rules |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement and later stages (Tcl), the ECO stage and its patch finder, drop study |
+| `flow/` | floorplan, power grid, scan, placement and later stages (Tcl), floorplan settings of each build (`flow/settings/`), the compact derivative's make rules, the ECO stage and its patch finder, strip and drop studies |
 | `tools/` | everything that names the team's tools |
 | `checks/` | the project's own checks, and those of the hand-off views |
 | `tests/faults/` | bad inputs that each own check must catch |
-| `signoff/` | sign-off configurations of both revisions, the generated `[frozen]` table, and the locked limits |
-| `doc/` | interface, plan, review table, protocol models, integration notes |
-| `runs/` | run table, run records and the recorded sign-off figures |
+| `signoff/` | sign-off configurations of the three releases, the generated `[frozen]` table, and the locked limits |
+| `doc/` | interface, plan, review table, protocol models, integration notes, pin tables |
+| `runs/` | run table, run records, the recorded sign-off figures and the released layouts' hashes |
 
 ## Status
 
-Release 1.1 (commit 6aced97) is signed off. Run 010, `make signoff` from a
-clean checkout of commit 4a1abaf, rebuilt release 1.0 bit for bit and gave
-SIGNOFF PASS for it (30 passed, record 20 of 20 against run 007), then built
-the ECO and gave SIGNOFF PASS for `tld_eco` (30 passed, faults
-3 of 3), with --record, whose figures `runs/signoff.csv` now holds.
-Every own check and hand-off check of both passed. Run 011, the release run of
-`tld_eco` on 6aced97, passed with nothing open. Nothing is listed as pending.
+Release 2.0 is signed off. Run 013, `make signoff` from a clean checkout
+of commit b7e190d, rebuilt releases 1.0 and 1.1 with run 010's final DEFs
+and netlists and gave SIGNOFF PASS for both (30 and 31 passed, record 20 of
+20 each), then built the compact derivative and gave SIGNOFF PASS for
+`tld_compact` (29 passed, faults 16 of 16) with --record, whose figures
+`runs/signoff.csv` now holds. Every own check and hand-off check of the three
+passed. Nothing is listed as pending.
 
-Closed with revision 1.1: the counter and `ID` as an ECO with patches in
-`eco/`, its sign-off configuration with a `[frozen]` table and goals, the bench
-cases for the counter from the bench's own port monitor, CI of both
-configurations, the integration notes for 1.1, and review rows E1 to E5.
+Closed with release 2.0: the derivative's settings, floorplan derivation
+and drop study (plan and run 012), its make rules, sign-off configuration,
+pin table, views, own checks and proofs, CI of its placed layout beside
+release 1.0's, the floorplan check that reads each build's frozen outline
+and fails on a pin under a macro, the route and ECO stages that stop when
+the router leaves no report, the integration notes for 2.0, and review rows
+C1 to C5.
 
 Open or weak, each written up in `runs/` or `doc/`:
 
+- The derivative's drop is within the block's share by 0.01% on each rail
+  (1.21% of 1.22% on VDD, 1.13% of 1.14% on VSS). The grid's widths and
+  pitches are release 1.0's, and of the five M9 offsets studied only the
+  one taken is within both shares (run 012).
+- The derivative has less setup margin than release 1.0 (+35.1 against
+  +41.4 ps at SS) and less hold margin at FF (+6.7 against +7.4 ps).
+- Every timing-model arc of 2.0 moved against 1.1, single ports by up to
+  139 ps, and `m_axi_arvalid`'s worst path now starts at the prefetcher's
+  read-issue flop through small inverters that repair left, since they meet
+  the budget. The chip must be timed again with the 2.0 models (integration
+  notes).
+- Release 1.0 keeps five `state_*` pins within the span of shadow bank 0.
+  The floorplan check allows exactly those five for releases 1.0 and 1.1.
 - The macro views are typical only, so timing through the macros, their
   power and the drop are estimates. Sign-off derates the macros by 10%.
 - The record-length loop was estimated at 1.1 ns before repair in the unit
@@ -179,16 +230,15 @@ Open or weak, each written up in `runs/` or `doc/`:
   corners share one extraction.
 - The abstract obstructs M8 and M9 over the whole die besides the supply
   pins, so the chip's grid must land on the block's straps (positions in the
-  pin table).
+  pin tables).
 - No case offers both output links in one cycle, and the bench never saw
   the block do so, so the rule that such a cycle counts once in
-  `OUTPUT_STALLS` is not tested. The one mutant drawn in the new logic was
-  caught.
+  `OUTPUT_STALLS` is not tested. The bench is locked for release 2.0, so this
+  stays open.
 - The ECO's timing before detailed routing mixes release 1.0's extracted
   parasitics with global-route estimates of the changed nets. Its hold repair
   added 8 buffers, one on the new chain link and seven on shift paths and
   the reset path that it judged short at FF, which sign-off passed in 1.0
   (run 009, "After trial E").
-- Some timing arcs of the 1.1 models moved against 1.0, most by under 10 ps,
-  the configuration read path by about 100 ps of its 2.5 ns. The chip must be
-  timed again with the 1.1 models (integration notes).
+- No second clean build was made for a release run; each release run
+  reused the build of the run before it.
