@@ -12,3 +12,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,die_area_
 011,2026-12-21,6aced97,release,41.3,0.0,7.4,0,0,8893.2,39941,"release 1.1: signoff run --release of tld_eco on the run 010 build, SIGNOFF PASS (31 passed, record 20/20 against run 010)"
 012,2026-12-21,03cefa7,final,27.4,0.0,7.3,0,0,8880.2,35858,"compact derivative, two trials on core 210.924 x 162.270 um: trial 1 (grid centred) sign-off setup +28.4 ps, drop 1.20% VDD and 1.53% VSS at shadow bank 7; drop study of five M9 offsets on placed layouts; trial 2 (M9 and M7 at 7.82 um) 1.21% and 1.13% in the study; flow figures of trial 2"
 013,2026-12-21,b7e190d,signoff,35.1,0.0,6.7,0,0,8880.2,35858,"make signoff from a clean checkout: releases 1.0 and 1.1 rebuilt with run 010's final DEFs and netlists, SIGNOFF PASS (30 and 31 passed, record 20/20 each); compact derivative SIGNOFF PASS with --record (29 passed, faults 16/16), drop 1.21% VDD and 1.13% VSS, 136 minutes"
+014,2026-12-21,e950e04,release,35.1,0.0,6.7,0,0,8880.2,35858,"release 2.0: signoff run --release of tld_compact on the run 013 build, SIGNOFF PASS (30 passed, record 20/20 against run 013, goals 5/5 with the drop goal)"

@@ -11,15 +11,15 @@ the memory release that withdrew `fakeram_256x128`.
 <img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 2.0">
 
 The picture is the routed block of release 2.0, the compact derivative (run
-013). **Release 2.0** has revision 1.1's function on a die of 35,858 um2, a tenth less than release 1.0's 39,941 um2, from a fresh
+013). **Release 2.0 is commit e950e04.** It has revision 1.1's function on a
+die of 35,858 um2, a tenth less than release 1.0's 39,941 um2, from a fresh
 synthesis and layout with settings of its own. **Release 1.1 is commit
 6aced97** (the `OUTPUT_STALLS` counter at 0x02C and `ID` 0x544C4402, made as
 a functional ECO on release 1.0's routed database), and **release 1.0 is
 commit c6fcb21**. `make` still rebuilds both bit for bit, and `make signoff`
 checks that. `make signoff` from a clean checkout gives SIGNOFF PASS for all
-three configurations (run 013). The release run, `signoff run
-signoff/tld_compact.toml --release`, is made on the commit that holds run
-013's records (run 014).
+three configurations (run 013), and `signoff run signoff/tld_compact.toml
+--release` on the release commit passes with nothing open (run 014).
 
 ## Targets and results
 
@@ -192,7 +192,8 @@ and netlists and gave SIGNOFF PASS for both (30 and 31 passed, record 20 of
 20 each), then built the compact derivative and gave SIGNOFF PASS for
 `tld_compact` (29 passed, faults 16 of 16) with --record, whose figures
 `runs/signoff.csv` now holds. Every own check and hand-off check of the three
-passed. Nothing is listed as pending.
+passed. Run 014, the release run of `tld_compact` on e950e04, passed with
+nothing open (30 passed, record 20 of 20). Nothing is listed as pending.
 
 Closed with release 2.0: the derivative's settings, floorplan derivation
 and drop study (plan and run 012), its make rules, sign-off configuration,
