@@ -28,7 +28,7 @@ of run 012 (sha256 9abd477d). Its views, own checks and proofs::
   slvt_share: pass .../compact/flow/final/tld_final.def: 2485 of 63381 cells SLVT (3.9%, LVT 7342, RVT 53554, limit 32%)
   clock_tree: PASS
   scan_shift: PASS, 16 chains, 10341 flops
-  eqcheck exit 0 after 30 s
+  (the equivalence proof of the final netlist against revision 1.1's RTL passed in 30 s)
 
 Then the three sign-off runs::
 
