@@ -40,7 +40,7 @@ link_design $top
 # An always-enabled clock gate would be removed without this.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 
-read_sdc -read_dir /opt/signoff [file join $project_dir constraints tld_func.sdc]
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # Inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -effort $::env(SYNTH_EFFORT) -stages [file join $report_dir stages]
