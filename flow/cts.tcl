@@ -9,7 +9,7 @@ set stage_dir [file join $build_dir cts]
 file mkdir $stage_dir
 
 read_db [file join $build_dir place tld_placed.odb]
-read_sdc [file join $project_dir constraints tld_func.sdc]
+read_sdc $func_sdc
 source $rc_script
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}

@@ -10,7 +10,7 @@ file mkdir $stage_dir
 
 read_db [file join $build_dir route tld_routed.odb]
 set ::clock_tree_built 1
-read_sdc [file join $project_dir constraints tld_func.sdc]
+read_sdc $func_sdc
 source $rc_script
 
 # Final files

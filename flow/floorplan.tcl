@@ -9,7 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_verilog $::env(SYNTH_NETLIST)
 link_design tld
-read_sdc [file join $project_dir constraints tld_func.sdc]
+read_sdc $func_sdc
 
 # Settings of this build: outline, macro arrangement, pins and grid
 # offsets (flow/settings/release.tcl unless FLOW_SETTINGS names another)

@@ -17,7 +17,10 @@ include $(PROJECT_DIR)/tools/tools.mk
 
 RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
-SDC_FILES := $(PROJECT_DIR)/constraints/tld_func.sdc $(PROJECT_DIR)/constraints/tld_shift.sdc
+# Functional constraints: release 1.0's, or the grade's
+FUNC_SDC ?= $(PROJECT_DIR)/constraints/tld_func.sdc
+export FUNC_SDC
+SDC_FILES := $(FUNC_SDC) $(PROJECT_DIR)/constraints/tld_shift.sdc
 SETUP := $(PROJECT_DIR)/flow/setup.tcl
 # Floorplan settings: outline, macro arrangement, pins and grid offsets
 FLOW_SETTINGS ?= $(PROJECT_DIR)/flow/settings/release.tcl

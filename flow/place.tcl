@@ -14,7 +14,7 @@ proc save_stage {name} {
 }
 
 read_db [file join $build_dir floorplan tld_floorplan.odb]
-read_sdc [file join $project_dir constraints tld_func.sdc]
+read_sdc $func_sdc
 source $rc_script
 
 # Resizer choices

@@ -18,6 +18,13 @@ if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
 } else {
   set settings_file [file join $project_dir flow settings release.tcl]
 }
+# Functional constraints of this build: release 1.0's unless FUNC_SDC
+# names another file (the 938 MHz grade's)
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set func_sdc [file normalize $::env(FUNC_SDC)]
+} else {
+  set func_sdc [file join $project_dir constraints tld_func.sdc]
+}
 set platform_dir [file join $build_dir platform]
 set lef_dir [file join $platform_dir lef]
 set lib_dir [file join $platform_dir lib]

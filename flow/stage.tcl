@@ -13,10 +13,10 @@ proc save_stage {name} {
 # are kept out of setup: functional mode holds it at 0, and shift runs at
 # 10 ns.
 proc read_tree_constraints {} {
-  global project_dir
+  global func_sdc
   set ::clock_tree_built 1
   set ::scan_enable_free 1
-  read_sdc [file join $project_dir constraints tld_func.sdc]
+  read_sdc $func_sdc
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -31,7 +31,11 @@ set ::clock_tree_built 1
 
 # Constraints of a mode
 if {$view in {func shift}} {
-  read_sdc [file join $project_dir constraints tld_$view.sdc]
+  if {$view eq "func"} {
+    read_sdc $func_sdc
+  } else {
+    read_sdc [file join $project_dir constraints tld_shift.sdc]
+  }
   write_sdc [file join $handoff_dir tld_$view.sdc]
   exit
 }
@@ -40,7 +44,7 @@ if {$view in {func shift}} {
 # The model is made from the functional constraints without their
 # set_driving_cell lines: the port's driver would otherwise be counted
 # into every arc, and the top has drivers of its own.
-set source_file [open [file join $project_dir constraints tld_func.sdc]]
+set source_file [open $func_sdc]
 set constraints [read $source_file]
 close $source_file
 set model_sdc [file join $work_dir tld_func_model.sdc]
