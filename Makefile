@@ -24,6 +24,7 @@ include tb/bench.mk
 include model/model.mk
 include eco/eco.mk
 include flow/compact.mk
+include flow/fast.mk
 
 .PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout cases-check
 
