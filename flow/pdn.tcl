@@ -8,6 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M8 and M9 carry the supply and are the block's pins, where the chip's
 # grid lands. M5 and M6 straps stay sparse to leave tracks for signals.
+# Each strap's width, spacing, pitch and offset come from the build's
+# settings (core_straps, macro_straps).
 # Most of the drop under the macros' load was M6 current running sideways
 # to the M7 straps and M7 current running to the M8 straps, so M7 and M8
 # have half the pitch of the M9 straps. Every other pair of M7 straps lies
@@ -19,11 +21,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 10.8 -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset $m9_offset
+foreach {layer strap} $core_straps {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,7 +40,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # straps over each macro take them up to the core mesh.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_256x34} -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
+foreach {layer strap} $macro_straps {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid sram -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -44,7 +44,9 @@ set pin_groups {
 }
 set pins_under_macros {}
 
-# Power grid offsets from the core's west and south edges
+# Power grid
+# Width, spacing, pitch and offset from the core's west or south edge of
+# each layer's straps (um), in the core and over the macros.
 # Ten M9 pairs fit (21.6 um pitch, 4.2 um from a VDD strap's west edge to
 # its VSS strap's east edge). The drop is worst in the shadow banks, so the
 # pairs are set by them: at 7.82 um a pair is centred on the abutted banks 5
@@ -53,6 +55,13 @@ set pins_under_macros {}
 # VSS on its west edge only and dropped 1.53% (run 012). M7 takes the same
 # offset, so every other M7 pair lies under an M9 pair. M8 keeps release
 # 1.0's 4.0 um.
-set m7_offset 7.82
-set m8_offset 4.0
-set m9_offset 7.82
+set core_straps {
+  M5 {0.12 0.072 10.8 0.3}
+  M6 {0.288 0.096 10.8 0.513}
+  M7 {0.544 2.056 10.8 7.82}
+  M8 {1.6 1.0 10.8 4.0}
+  M9 {1.6 1.0 21.6 7.82}
+}
+set macro_straps {
+  M5 {0.12 0.072 4.32 1.0}
+}

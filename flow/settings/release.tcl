@@ -51,11 +51,20 @@ set pins_under_macros {state_mask[1] state_mask[2] state_mask[3] state_ready sta
 # pin halo); 0 for release 1.0, which has no such rule.
 set pin_halo 0.0
 
-# Power grid offsets from the core's west and south edges
+# Power grid
+# Width, spacing, pitch and offset from the core's west or south edge of
+# each layer's straps (um), in the core and over the macros.
 # M7 straps (vertical) every 10.8 um, M8 (horizontal) every 10.8 um, M9
 # (vertical) every 21.6 um: M9 at 2.0 um gives eleven pairs that reach both
 # edges of the 222.9 um core, and M7 at the same offset puts every other
 # M7 pair under an M9 pair.
-set m7_offset 2.0
-set m8_offset 4.0
-set m9_offset 2.0
+set core_straps {
+  M5 {0.12 0.072 10.8 0.3}
+  M6 {0.288 0.096 10.8 0.513}
+  M7 {0.544 2.056 10.8 2.0}
+  M8 {1.6 1.0 10.8 4.0}
+  M9 {1.6 1.0 21.6 2.0}
+}
+set macro_straps {
+  M5 {0.12 0.072 4.32 1.0}
+}
