@@ -96,9 +96,9 @@ signoff: final handoff own-checks eco-handoff eco-own-checks eco-equiv released-
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(COMPACT_SIGNOFF_FLAGS)
 
-# Releases 1.0 and 1.1 still come out as released: their final DEFs and
-# netlists equal those of run 010.
-released-check: final eco-final
+# Releases 1.0, 1.1 and 2.0 still come out as released: their final DEFs
+# and netlists equal those of run 010 (1.0, 1.1) and run 013 (2.0).
+released-check: final eco-final compact-final
 	sha256sum -c runs/released.sha256
 
 # The views are built by the flow, then checked against the layout.
