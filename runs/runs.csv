@@ -1,15 +1,15 @@
-run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,die_area_um2,note
-001,2026-12-20,43db425,place,7.4,0.0,,,,8466.6,40058,"trial netlist at CONTEXTS 8: 52,666 cells synthesized, 59,637 placed, ideal clocks at SS"
-002,2026-12-20,7ef5103,cts,1.2,0.0,10.0,,,8772.7,,"clk and cfg_clk trees, 9 root buffers bring cfg_clk to clk's mean arrival, SRAM clock pins on the register tree, 3079 hold buffers; placement estimates at SS and FF"
-003,2026-12-20,7ef5103,route,16.9,0.0,7.7,0,9,8941.3,,"global routes repaired at SS and FF, fill in three thresholds, 9 router markers in the gaps between abutted macros (M4); extracted; sign-off slack +24.0 ps setup, +7.8 ps hold"
-004,2026-12-20,4204417,final,40.9,0.0,7.7,0,9,8958.0,,"state_ready buffer put back and port buffers kept dont_touch; sign-off electrical 13/13 and slack 36/36 (+35.3 ps setup, +7.7 ps hold)"
-005,2026-12-20,033b1a0,signoff,36.8,0.0,8.7,0,0,8843.7,39941,frozen RTL (03d0cc2) rebuilt from synthesis; third whole sign-off run SIGNOFF PASS; IR drop 2.97% VDD
-006,2026-12-20,8e0aa05,final,25.3,0.0,8.1,0,0,8846.1,39941,"drop study on run 005: M6 and M7 sideways runs cause most of the 2.97%; M7 and M8 at 10.8 um, M9 from 2 um: 1.25% VDD, 1.16% VSS by the study"
-007,2026-12-21,69934bc,signoff,41.4,0.0,7.4,0,0,8865.7,39941,"closure from a clean checkout: make signoff with --record, SIGNOFF PASS (29 passed, faults 16/16); drop 1.22% VDD, 1.14% VSS; first attempt (515bf7a) missed the X check fault message"
-008,2026-12-21,c6fcb21,release,41.4,0.0,7.4,0,0,8865.7,39941,"release 1.0: signoff run --release on the run 007 build, SIGNOFF PASS (30 passed, record 20/20 against run 007)"
-009,2026-12-21,4a1abaf,eco,46.9,0.0,7.2,0,0,8893.5,39941,"revision 1.1 ECO on run 007's routed database, five trials: carry chain from the stall (-577 ps), stale parasitics (-13.1 ps), hold margin (129 buffers), then +46.9 ps with 345 cells added and 152 removed; flow figures, no OCV"
-010,2026-12-21,4a1abaf,signoff,41.3,0.0,7.4,0,0,8893.2,39941,"make signoff from a clean checkout: release 1.0 rebuilt bit for bit, SIGNOFF PASS (30 passed, record 20/20); revision 1.1 ECO SIGNOFF PASS with --record (30 passed, faults 3/3, frozen 345 added, 152 removed, 0 moved, 797 nets rerouted)"
-011,2026-12-21,6aced97,release,41.3,0.0,7.4,0,0,8893.2,39941,"release 1.1: signoff run --release of tld_eco on the run 010 build, SIGNOFF PASS (31 passed, record 20/20 against run 010)"
-012,2026-12-21,03cefa7,final,27.4,0.0,7.3,0,0,8880.2,35858,"compact derivative, two trials on core 210.924 x 162.270 um: trial 1 (grid centred) sign-off setup +28.4 ps, drop 1.20% VDD and 1.53% VSS at shadow bank 7; drop study of five M9 offsets on placed layouts; trial 2 (M9 and M7 at 7.82 um) 1.21% and 1.13% in the study; flow figures of trial 2"
-013,2026-12-21,b7e190d,signoff,35.1,0.0,6.7,0,0,8880.2,35858,"make signoff from a clean checkout: releases 1.0 and 1.1 rebuilt with run 010's final DEFs and netlists, SIGNOFF PASS (30 and 31 passed, record 20/20 each); compact derivative SIGNOFF PASS with --record (29 passed, faults 16/16), drop 1.21% VDD and 1.13% VSS, 136 minutes"
-014,2026-12-21,e950e04,release,35.1,0.0,6.7,0,0,8880.2,35858,"release 2.0: signoff run --release of tld_compact on the run 013 build, SIGNOFF PASS (30 passed, record 20/20 against run 013, goals 5/5 with the drop goal)"
+run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,die_area_um2,note
+001,2026-12-20,43db425,place,1.25,7.4,0.0,,,,8466.6,40058,"trial netlist at CONTEXTS 8: 52,666 cells synthesized, 59,637 placed, ideal clocks at SS"
+002,2026-12-20,7ef5103,cts,1.25,1.2,0.0,10.0,,,8772.7,,"clk and cfg_clk trees, 9 root buffers bring cfg_clk to clk's mean arrival, SRAM clock pins on the register tree, 3079 hold buffers; placement estimates at SS and FF"
+003,2026-12-20,7ef5103,route,1.25,16.9,0.0,7.7,0,9,8941.3,,"global routes repaired at SS and FF, fill in three thresholds, 9 router markers in the gaps between abutted macros (M4); extracted; sign-off slack +24.0 ps setup, +7.8 ps hold"
+004,2026-12-20,4204417,final,1.25,40.9,0.0,7.7,0,9,8958.0,,"state_ready buffer put back and port buffers kept dont_touch; sign-off electrical 13/13 and slack 36/36 (+35.3 ps setup, +7.7 ps hold)"
+005,2026-12-20,033b1a0,signoff,1.25,36.8,0.0,8.7,0,0,8843.7,39941,frozen RTL (03d0cc2) rebuilt from synthesis; third whole sign-off run SIGNOFF PASS; IR drop 2.97% VDD
+006,2026-12-20,8e0aa05,final,1.25,25.3,0.0,8.1,0,0,8846.1,39941,"drop study on run 005: M6 and M7 sideways runs cause most of the 2.97%; M7 and M8 at 10.8 um, M9 from 2 um: 1.25% VDD, 1.16% VSS by the study"
+007,2026-12-21,69934bc,signoff,1.25,41.4,0.0,7.4,0,0,8865.7,39941,"closure from a clean checkout: make signoff with --record, SIGNOFF PASS (29 passed, faults 16/16); drop 1.22% VDD, 1.14% VSS; first attempt (515bf7a) missed the X check fault message"
+008,2026-12-21,c6fcb21,release,1.25,41.4,0.0,7.4,0,0,8865.7,39941,"release 1.0: signoff run --release on the run 007 build, SIGNOFF PASS (30 passed, record 20/20 against run 007)"
+009,2026-12-21,4a1abaf,eco,1.25,46.9,0.0,7.2,0,0,8893.5,39941,"revision 1.1 ECO on run 007's routed database, five trials: carry chain from the stall (-577 ps), stale parasitics (-13.1 ps), hold margin (129 buffers), then +46.9 ps with 345 cells added and 152 removed; flow figures, no OCV"
+010,2026-12-21,4a1abaf,signoff,1.25,41.3,0.0,7.4,0,0,8893.2,39941,"make signoff from a clean checkout: release 1.0 rebuilt bit for bit, SIGNOFF PASS (30 passed, record 20/20); revision 1.1 ECO SIGNOFF PASS with --record (30 passed, faults 3/3, frozen 345 added, 152 removed, 0 moved, 797 nets rerouted)"
+011,2026-12-21,6aced97,release,1.25,41.3,0.0,7.4,0,0,8893.2,39941,"release 1.1: signoff run --release of tld_eco on the run 010 build, SIGNOFF PASS (31 passed, record 20/20 against run 010)"
+012,2026-12-21,03cefa7,final,1.25,27.4,0.0,7.3,0,0,8880.2,35858,"compact derivative, two trials on core 210.924 x 162.270 um: trial 1 (grid centred) sign-off setup +28.4 ps, drop 1.20% VDD and 1.53% VSS at shadow bank 7; drop study of five M9 offsets on placed layouts; trial 2 (M9 and M7 at 7.82 um) 1.21% and 1.13% in the study; flow figures of trial 2"
+013,2026-12-21,b7e190d,signoff,1.25,35.1,0.0,6.7,0,0,8880.2,35858,"make signoff from a clean checkout: releases 1.0 and 1.1 rebuilt with run 010's final DEFs and netlists, SIGNOFF PASS (30 and 31 passed, record 20/20 each); compact derivative SIGNOFF PASS with --record (29 passed, faults 16/16), drop 1.21% VDD and 1.13% VSS, 136 minutes"
+014,2026-12-21,e950e04,release,1.25,35.1,0.0,6.7,0,0,8880.2,35858,"release 2.0: signoff run --release of tld_compact on the run 013 build, SIGNOFF PASS (30 passed, record 20/20 against run 013, goals 5/5 with the drop goal)"
