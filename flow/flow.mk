@@ -94,7 +94,8 @@ $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	  $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl pdn.tcl scan.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/place.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,place.tcl scan.tcl),$(TOOL_VERSIONS))
+	$(call stamp,$(FLOORPLAN_DB) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS) \
+	  $(addprefix $(PROJECT_DIR)/flow/,place.tcl scan.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/cts.sha: $(PLACED_DB) FORCE
 	$(call stamp,$(PLACED_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,cts.tcl stage.tcl),$(TOOL_VERSIONS))

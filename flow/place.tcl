@@ -17,6 +17,40 @@ read_db [file join $build_dir floorplan tld_floorplan.odb]
 read_sdc $func_sdc
 source $rc_script
 
+# Placement regions
+# A build's settings may keep the registers of a path that starts at far
+# pins inside a box near them (an inclusive region: other cells may share
+# it). Boxes are in um from the core's lower left corner. Settings without
+# placement_regions have none.
+set placement_regions {}
+source $settings_file
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach region $placement_regions {
+  lassign $region name patterns box
+  set db_region [odb::dbRegion_create $block $name]
+  $db_region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $db_region [expr {[$core xMin] + round($x0 * $dbu)}] [expr {[$core yMin] + round($y0 * $dbu)}] \
+    [expr {[$core xMin] + round($x1 * $dbu)}] [expr {[$core yMin] + round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $db_region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "placement region $name holds no instance"
+  }
+  puts "place: region $name holds $members instances"
+}
+
 # Resizer choices
 # Scan flops and clock gates are only placed by scan insertion and the
 # RTL, and the smallest drives crowd the pins.

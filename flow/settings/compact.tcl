@@ -65,3 +65,7 @@ set core_straps {
 set macro_straps {
   M5 {0.12 0.072 4.32 1.0}
 }
+
+# Placement regions: name, instance patterns, box from the core's lower left
+# corner (um)
+set placement_regions {}
