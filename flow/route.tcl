@@ -58,7 +58,8 @@ write_summary $summary_file SS {SS FF}
 # 2% of the clk period at SS, and no hold miss.
 set figures [read [set summary [open $summary_file]]]
 close $summary
-if {[dict get $figures setup_wns_ps_SS] < -25 || [dict get $figures hold_wns_ps_SS] < 0
+set setup_floor [expr {-0.02 * [get_property [get_clocks clk] period]}]
+if {[dict get $figures setup_wns_ps_SS] < $setup_floor || [dict get $figures hold_wns_ps_SS] < 0
     || [dict get $figures hold_wns_ps_FF] < 0} {
   error "timing on global routes is too far from met for detailed routing, see $summary_file"
 }
