@@ -25,19 +25,21 @@ include model/model.mk
 include eco/eco.mk
 include flow/compact.mk
 include flow/fast.mk
+include flow/timing_study.mk
 
-.PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout cases-check
+.PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout ci-fast-layout cases-check
 
-# CI: function, and the flows of release 1.0 and of the compact derivative
-# through placement, each with its equivalence proof, early sign-off and
-# the project's own checks, side by side
+# CI: function, and the flows of release 1.0, the compact derivative and
+# the 938 MHz grade through placement, each with its equivalence proof,
+# early sign-off and the project's own checks, side by side
 ci: tools-check
 	@start=$$(date +%s); \
-	$(MAKE) -O -j 3 ci-function ci-release-layout ci-compact-layout || exit 1; \
+	$(MAKE) -O -j 4 ci-function ci-release-layout ci-compact-layout ci-fast-layout || exit 1; \
 	echo "ci: every step passed in $$(( $$(date +%s) - start )) s"
 
 ci-release-layout: place equiv ci-early ci-checks xcheck
 ci-compact-layout: compact-place compact-equiv-placed compact-early compact-ci-checks
+ci-fast-layout: fast-place fast-equiv-placed fast-early fast-ci-checks
 
 # Release 1.0 and revision 1.1 side by side
 CI_CHECKS := lock,design,bench,mutants,coverage

@@ -22,7 +22,10 @@ FAST_FINAL_NETLIST := $(FAST_FLOW)/final/tld_final.v
 FAST_FINAL_GDS := $(FAST_FLOW)/final/tld_final.gds
 FAST_SDC := $(PROJECT_DIR)/constraints/tld_fast_func.sdc
 FAST_DESIGN := $(FAST_DIR)/design.json
-FAST_VARS = BUILD_DIR=$(FAST_FLOW) RTL_FILES="$(ECO_RTL)" FLOW_SETTINGS=$(FAST_SETTINGS) FUNC_SDC=$(FAST_SDC)
+# Synthesis at high effort: at medium, the placed layout missed the grade's
+# clock by 78 ps (run 015).
+FAST_VARS = BUILD_DIR=$(FAST_FLOW) RTL_FILES="$(ECO_RTL)" FLOW_SETTINGS=$(FAST_SETTINGS) FUNC_SDC=$(FAST_SDC) \
+  SYNTH_EFFORT=high
 FAST_FLOW_MAKE = $(MAKE) -f $(PROJECT_DIR)/flow/flow.mk $(FAST_VARS)
 
 .PHONY: fast-design fast-synth fast-place fast-final fast-handoff fast-pin-table fast-pin-table-check fast-equiv \
