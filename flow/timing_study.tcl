@@ -65,7 +65,8 @@ set path_rules {
   {shadow compare}      {u_shadow.g_bank*.u_macro}    {u_shadow.g_bank*.u_macro}             {same instance}
   {write fan-out}       {u_prefetch.beat_*}           {g_buffer*.u_macro}                    {}
   {beat bypass}         {u_prefetch.beat_*}           {u_aligner.queue* u_aligner.preload*}  {}
-  {read ID match}       {m_axi_rid*}                  {u_prefetch.beat_line*}                {}
+  {read ID match}       {m_axi_rid*}                  {u_prefetch.*}                         {}
+  {fetch select}        {u_aligner.fetch_slot*}       {*}                                    {}
   {cfg_clk paths}       {*}                           {*}                                    {cfg_clk}
   {port paths}          {*}                           {*}                                    {port}
 }
