@@ -1,8 +1,9 @@
 # Tile-list decoder: build, checks and sign-off
 #
 #   make ci        what CI runs on every landing
-#   make signoff   release 1.0, revision 1.1 and the compact derivative from a
-#                  clean checkout to GDS, then the sign-off of all three
+#   make signoff   release 1.0, revision 1.1, the compact derivative and the
+#                  938 MHz grade from a clean checkout to GDS, then the
+#                  sign-off of all four
 #   make model     the Murphi models (outside CI)
 
 .DEFAULT_GOAL := ci
@@ -12,6 +13,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 COMPACT_SIGNOFF_FLAGS ?=
+FAST_SIGNOFF_FLAGS ?=
 CONFIG := signoff/tld.toml
 ECO_CONFIG := signoff/tld_eco.toml
 
@@ -25,6 +27,7 @@ include model/model.mk
 include eco/eco.mk
 include flow/compact.mk
 include flow/fast.mk
+include checks/drop_share.mk
 include flow/timing_study.mk
 
 .PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout ci-fast-layout cases-check
@@ -90,13 +93,27 @@ readme-picture: $(LAYOUT_PICTURE)
 
 # Sign-off: every stage from a clean checkout to GDS and the checked
 # hand-off views, the project's own checks on the final layout, then the
-# whole run
-.PHONY: signoff own-checks handoff-checks released-check
-signoff: final handoff own-checks eco-handoff eco-own-checks eco-equiv released-check \
-  compact-handoff compact-own-checks compact-equiv
+# whole run of each configuration. SIGNOFF_STREAMS configurations go side
+# by side, each from its build to its sign-off run.
+SIGNOFF_STREAMS ?= 2
+SIGNOFF_RUNS := signoff-tld signoff-tld_eco signoff-tld_compact signoff-tld_fast
+.PHONY: signoff $(SIGNOFF_RUNS) own-checks handoff-checks released-check
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) -O -j $(SIGNOFF_STREAMS) $(SIGNOFF_RUNS) released-check || exit 1; \
+	echo "signoff: four configurations in $$(( ($$(date +%s) - start) / 60 )) min"
+
+signoff-tld: final handoff own-checks
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-tld_eco: eco-handoff eco-own-checks eco-equiv
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS)
+
+signoff-tld_compact: compact-handoff compact-own-checks compact-equiv compact-check-drop
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(COMPACT_SIGNOFF_FLAGS)
+
+signoff-tld_fast: fast-handoff fast-own-checks fast-equiv fast-check-drop
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(FAST_SIGNOFF_FLAGS)
 
 # Releases 1.0, 1.1 and 2.0 still come out as released: their final DEFs
 # and netlists equal those of run 010 (1.0, 1.1) and run 013 (2.0).

@@ -65,7 +65,7 @@ compact-early: compact-place
 # Own checks: the placed layout in CI, the final layout in sign-off. The
 # X check runs the bench of revision 1.1, whose RTL the derivative shares.
 COMPACT_CHECKS := compact-check-constraint-log compact-check-withdrawn compact-check-slvt compact-floorplan-check \
-  compact-check-clock-tree compact-check-scan eco-xcheck
+  compact-check-clock-tree compact-check-scan compact-xcheck
 .PHONY: $(COMPACT_CHECKS)
 
 compact-ci-checks: compact-place
@@ -94,6 +94,11 @@ compact-check-slvt:
 compact-floorplan-check:
 	env CHECK_DEF=$(COMPACT_CHECK_DEF) CHECK_SETTINGS=$(COMPACT_FLOW)/floorplan/tld_floorplan.settings \
 	  FLOW_BUILD=$(COMPACT_FLOW) openroad -no_init -exit checks/floorplan.tcl
+
+# The X check in a bench folder of its own, so that it can run beside
+# revision 1.1's
+compact-xcheck:
+	$(MAKE) eco-xcheck ECO_BENCH_BUILD=$(COMPACT_DIR)/xcheck
 
 compact-check-clock-tree:
 	checks/clock_tree.py $(COMPACT_FLOW)/final/tld_final_summary.txt

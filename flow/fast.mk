@@ -80,7 +80,7 @@ fast-early: fast-place
 # Own checks: the placed layout in CI, the final layout in sign-off. The
 # X check runs the bench of revision 1.1, whose RTL the grade shares.
 FAST_CHECKS := fast-check-constraint-log fast-check-withdrawn fast-check-slvt fast-floorplan-check \
-  fast-check-clock-tree fast-check-scan eco-xcheck
+  fast-check-clock-tree fast-check-scan fast-xcheck
 .PHONY: $(FAST_CHECKS)
 
 fast-ci-checks: fast-place
@@ -109,6 +109,11 @@ fast-check-slvt:
 fast-floorplan-check:
 	env CHECK_DEF=$(FAST_CHECK_DEF) CHECK_SETTINGS=$(FAST_FLOW)/floorplan/tld_floorplan.settings \
 	  FLOW_BUILD=$(FAST_FLOW) openroad -no_init -exit checks/floorplan.tcl
+
+# The X check in a bench folder of its own, so that it can run beside
+# revision 1.1's
+fast-xcheck:
+	$(MAKE) eco-xcheck ECO_BENCH_BUILD=$(FAST_DIR)/xcheck
 
 fast-check-clock-tree:
 	checks/clock_tree.py $(FAST_FLOW)/final/tld_final_summary.txt

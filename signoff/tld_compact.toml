@@ -189,3 +189,10 @@ build = "python3 tests/faults/integration_drop_lef_pin.py build/compact/handoff/
 command = "make compact-handoff-check-integration"
 says = "FAIL: SS: port m_axi_rdata[5] of the model is not in the abstract"
 needs = ["build/compact/handoff/tld.lef", "build/compact/handoff/tld_SS.lib", "build/compact/handoff/tld_FF.lib"]
+
+[[fault]]
+name = "drop_share_vss"
+build = "python3 tests/faults/drop_share_vss.py build/signoff/drop_compact/report.json"
+command = "make compact-drop-share"
+says = "drop_share: FAIL VSS drop"
+needs = ["build/signoff/drop_compact/report.json"]

@@ -197,3 +197,10 @@ build = "python3 tests/faults/integration_drop_lef_pin.py build/fast/handoff/tld
 command = "make fast-handoff-check-integration"
 says = "FAIL: SS: port m_axi_rdata[5] of the model is not in the abstract"
 needs = ["build/fast/handoff/tld.lef", "build/fast/handoff/tld_SS.lib", "build/fast/handoff/tld_FF.lib"]
+
+[[fault]]
+name = "drop_share_vss"
+build = "python3 tests/faults/drop_share_vss.py build/signoff/drop_fast/report.json"
+command = "make fast-drop-share"
+says = "drop_share: FAIL VSS drop"
+needs = ["build/signoff/drop_fast/report.json"]
