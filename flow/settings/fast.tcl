@@ -68,4 +68,14 @@ set macro_straps {
 
 # Placement regions: name, instance patterns, box from the core's lower left
 # corner (um)
-set placement_regions {}
+# The read table and the beat line register sit in the north strip around
+# the m_axi_rid pins (x 163 to 166 um in the core), where the read ID
+# match starts with 533 ps of its cycle left. Placed freely they went to
+# the south-west beside the decoder, 240 um of wire from those pins, and
+# the match missed by 68 ps on global routes. The box is the strip above
+# the upper buffer row (its rows start at 151.1 um) from the third pair's
+# west edge to the core's east edge. The unmatched-beat flag stays out,
+# since the counter that it feeds lies in the south-west (run 015).
+set placement_regions {
+  {read_table {u_prefetch.entry_* u_prefetch.beat_line*} {118.0 151.0 205.0 162.27}}
+}
