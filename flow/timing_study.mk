@@ -5,6 +5,7 @@
 
 STUDY_STAGE ?= final
 STUDY_THREADS ?= 4
+STUDY_MARGIN_PS ?= 0
 STUDY_DB_place := place/tld_placed.odb
 STUDY_DB_cts := cts/tld_cts.odb
 STUDY_DB_route := route/tld_routed.odb
@@ -29,6 +30,6 @@ timing-study:
 	@test -z "$(STUDY_SPEF)" || test -f "$(STUDY_SPEF)" || { echo "timing-study: no parasitics $(STUDY_SPEF)" >&2; exit 1; }
 	@rm -f $(STUDY_DIR)/timing_study.rpt $(STUDY_DIR)/timing_study.csv
 	$(call run_layout_in,flow/timing_study.tcl,$(STUDY_DIR)/timing_study.log,$(STUDY_DIR),STUDY_DB=$(STUDY_DB) \
-	  STUDY_SPEF=$(STUDY_SPEF) STUDY_OUT=$(STUDY_DIR) FUNC_SDC=$(abspath $(FUNC_SDC)) FLOW_THREADS=$(STUDY_THREADS))
+	  STUDY_SPEF=$(STUDY_SPEF) STUDY_OUT=$(STUDY_DIR) STUDY_MARGIN_PS=$(STUDY_MARGIN_PS) FUNC_SDC=$(abspath $(FUNC_SDC)) FLOW_THREADS=$(STUDY_THREADS))
 	@test -f $(STUDY_DIR)/timing_study.csv || { echo "timing-study: no report in $(STUDY_DIR)" >&2; exit 1; }
 	@sed '/^Paths in other internal:$$/,$$d' $(STUDY_DIR)/timing_study.rpt

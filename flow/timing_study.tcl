@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $::env(FLOW_THREADS)
 
 set out_dir [file normalize $::env(STUDY_OUT)]
+# Endpoints under this slack are grouped, so that a layout that meets
+# timing still shows each group's worst path (0: failing endpoints only).
+set margin [expr {[info exists ::env(STUDY_MARGIN_PS)] ? $::env(STUDY_MARGIN_PS) : 0.0}]
 file mkdir $out_dir
 
 read_db [file normalize $::env(STUDY_DB)]
@@ -183,11 +186,12 @@ proc parse_path {lines} {
   return $path
 }
 
-# Every endpoint of one check with negative slack, one path each
-proc failing_paths {delay corner} {
+# Every endpoint of one check with slack under the margin, one path each
+proc study_paths {delay corner} {
+  global margin
   with_output_to_variable text {
     report_checks -path_delay $delay -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
-      -slack_max 0 -fields {input_pin} -digits 1 -no_line_splits
+      -slack_max $margin -fields {input_pin} -digits 1 -no_line_splits
   }
   set blocks {}
   set current {}
@@ -215,7 +219,7 @@ proc failing_paths {delay corner} {
     if {$path eq ""} {
       study_fail "$delay $corner: unparsed path: [string range [string trim $text] 0 400]"
     }
-    if {[dict get $path slack] < 0} {
+    if {[dict get $path slack] < $margin} {
       lappend paths $path
     }
   }
@@ -231,7 +235,7 @@ set checks {
 set report_path [file join $out_dir timing_study.rpt]
 set report [open $report_path w]
 set csv [open [file join $out_dir timing_study.csv] w]
-puts $csv "check,corner,group,worst_slack_ps,failing_endpoints,tns_ps,logic_stages,buffer_stages,data_path_ps,wire_ps,wire_share_pct,start,end"
+puts $csv "check,corner,group,worst_slack_ps,failing_endpoints,endpoints_under_margin,tns_ps,logic_stages,buffer_stages,data_path_ps,wire_ps,wire_share_pct,start,end"
 
 puts $report "Timing study of [file normalize $::env(STUDY_DB)]"
 puts $report "Constraints: $func_sdc"
@@ -249,19 +253,23 @@ puts $report "buffers and inverters. Wire share is its net delay over its data p
 
 set unmatched {}
 foreach {check delay corner} $checks {
-  set paths [failing_paths $delay $corner]
+  set paths [study_paths $delay $corner]
 
   # Cross-check with the timer's own sums
   set tool_tns [total_negative_slack -$delay -corner $corner]
   set parsed_tns 0.0
+  set failing 0
   foreach path $paths {
-    set parsed_tns [expr {$parsed_tns + [dict get $path slack]}]
+    if {[dict get $path slack] < 0} {
+      set parsed_tns [expr {$parsed_tns + [dict get $path slack]}]
+      incr failing
+    }
   }
-  if {abs($tool_tns - $parsed_tns) > 0.05 * [llength $paths] + 0.5} {
+  if {abs($tool_tns - $parsed_tns) > 0.05 * $failing + 0.5} {
     study_fail [format "%s %s: TNS %.1f ps from the paths, %.1f ps from the timer" $check $corner $parsed_tns $tool_tns]
   }
   set tool_worst [worst_slack -$delay -corner $corner]
-  if {$tool_worst < 0 && [llength $paths] == 0} {
+  if {$tool_worst < 0 && $failing == 0} {
     study_fail [format "%s %s: the timer has worst slack %.1f ps, but no failing path was read" $check $corner $tool_worst]
   }
 
@@ -275,39 +283,44 @@ foreach {check delay corner} $checks {
   }
 
   puts $report ""
-  puts $report [format "%s at %s: %d failing endpoints, TNS %.1f ps, worst slack %.1f ps" \
-    $check $corner [llength $paths] $parsed_tns $tool_worst]
+  puts $report [format "%s at %s: %d failing endpoints, %d under %.0f ps, TNS %.1f ps, worst slack %.1f ps" \
+    $check $corner $failing [llength $paths] $margin $parsed_tns $tool_worst]
   puts $report ""
-  puts $report [format "%-20s %10s %9s %11s %6s %8s %8s %7s" \
-    group "worst ps" endpoints "TNS ps" logic "buf/inv" "data ps" "wire %"]
+  puts $report [format "%-20s %10s %9s %6s %11s %6s %8s %8s %7s" \
+    group "worst ps" endpoints under "TNS ps" logic "buf/inv" "data ps" "wire %"]
   set worst_paths {}
   foreach group $group_names {
     if {![dict exists $groups $group]} {
-      puts $report [format "%-20s %10s %9d %11s" $group - 0 -]
-      puts $csv [join [list $check $corner "\"$group\"" {} 0 0.0 {} {} {} {} {} {} {}] ,]
+      puts $report [format "%-20s %10s %9d %6d %11s" $group - 0 0 -]
+      puts $csv [join [list $check $corner "\"$group\"" {} 0 0 0.0 {} {} {} {} {} {} {}] ,]
       continue
     }
     set members [dict get $groups $group]
     set worst [lindex $members 0]
     set total 0.0
+    set group_failing 0
     foreach path $members {
-      set total [expr {$total + [dict get $path slack]}]
+      if {[dict get $path slack] < 0} {
+        set total [expr {$total + [dict get $path slack]}]
+        incr group_failing
+      }
       if {[dict get $path slack] < [dict get $worst slack]} {
         set worst $path
       }
     }
     set data [dict get $worst data_ps]
     set share [expr {$data > 0 ? 100.0 * [dict get $worst wire_ps] / $data : 0.0}]
-    puts $report [format "%-20s %10.1f %9d %11.1f %6d %8d %8.1f %7.1f" $group [dict get $worst slack] \
-      [llength $members] $total [dict get $worst logic_stages] [dict get $worst buffer_stages] $data $share]
-    puts $csv [join [list $check $corner "\"$group\"" [dict get $worst slack] [llength $members] \
+    puts $report [format "%-20s %10.1f %9d %6d %11.1f %6d %8d %8.1f %7.1f" $group [dict get $worst slack] \
+      $group_failing [llength $members] $total [dict get $worst logic_stages] [dict get $worst buffer_stages] \
+      $data $share]
+    puts $csv [join [list $check $corner "\"$group\"" [dict get $worst slack] $group_failing [llength $members] \
       [format %.1f $total] [dict get $worst logic_stages] [dict get $worst buffer_stages] [format %.1f $data] \
       [format %.1f [dict get $worst wire_ps]] [format %.1f $share] [dict get $worst start] \
       [dict get $worst end_pin]] ,]
     lappend worst_paths $group $worst
   }
-  puts $report [format "%-20s %10.1f %9d %11.1f" total $tool_worst [llength $paths] $parsed_tns]
-  puts $csv [join [list $check $corner total [format %.1f $tool_worst] [llength $paths] [format %.1f $parsed_tns] \
+  puts $report [format "%-20s %10.1f %9d %6d %11.1f" total $tool_worst $failing [llength $paths] $parsed_tns]
+  puts $csv [join [list $check $corner total [format %.1f $tool_worst] $failing [llength $paths] [format %.1f $parsed_tns] \
     {} {} {} {} {} {} {}] ,]
   puts $report ""
   foreach {group worst} $worst_paths {
