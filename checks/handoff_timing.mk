@@ -32,6 +32,10 @@ handoff-check-timing: $(CORNER_TIMING)
 	  --work $(TIMING_CHECK_DIR) --corners $(HANDOFF_TIMING_CORNERS)
 
 # One corner: the wrapper, the flat block and the model
+# The flat block is timed by the layout tool, which writes the models. Its
+# timer reads some complex cells (AO332, OA332) up to 10 ps slower than the
+# kit's worst conditional arc, so a block timed by another engine differs
+# from the models by that much besides what the models lose (run 016).
 $(CORNER_TIMING): handoff-timing-%:
 	@rm -rf $(TIMING_CHECK_DIR)/$* && mkdir -p $(TIMING_CHECK_DIR)/$*
 	cd $(PROJECT_DIR) && python3 checks/handoff_timing.py wrapper $(HANDOFF_DIR)/tld_$*.lib \
@@ -39,7 +43,7 @@ $(CORNER_TIMING): handoff-timing-%:
 	cd $(PROJECT_DIR) && env CHECK_CORNER=$* CHECK_DEF=$(HANDOFF_BLOCK_DEF) CHECK_SPEF=$(BUILD_DIR)/views/tld_$*.spef \
 	  CHECK_SDC=$(HANDOFF_MODEL_SDC) CHECK_OUT=$(TIMING_CHECK_DIR)/$*/block.txt CHECK_THREADS=$(HANDOFF_CHECK_THREADS) \
 	  FLOW_BUILD=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -no_init -exit checks/handoff_timing_block.tcl > $(TIMING_CHECK_DIR)/$*/block.log 2>&1 \
+	  $(LAYOUT_TOOL) -no_init -exit checks/handoff_timing_block.tcl > $(TIMING_CHECK_DIR)/$*/block.log 2>&1 \
 	  || { tail -5 $(TIMING_CHECK_DIR)/$*/block.log; echo "FAIL: the block session of $* stopped"; exit 1; }
 	cd $(PROJECT_DIR) && env CHECK_LIB=$(HANDOFF_DIR)/tld_$*.lib CHECK_WRAPPER=$(TIMING_CHECK_DIR)/$*/tld_wrapper.v \
 	  CHECK_SDC=$(HANDOFF_MODEL_SDC) CHECK_OUT=$(TIMING_CHECK_DIR)/$*/model.txt \
