@@ -6,10 +6,11 @@
 # derived in the Tile-list decoder plan, 938 MHz grade.
 
 # Outline
-# The largest 1.3 to 1 outline on the row and site grid within the die
-# goal of 35,946 um2: core 210.924 x 162.270 um (34,227 um2), die 215.244 x
-# 166.590 um (35,858 um2). On the frozen synthesis figures (7,150.1 um2 of
-# cells, 14,236.3 um2 of macros) that is 62.5% starting utilization.
+# Release 2.0's: core 210.924 x 162.270 um (34,227 um2), die 215.244 x
+# 166.590 um (35,858 um2), within the die goal of 35,946 um2. Release 2.0
+# started at 62.5%. The grade's synthesis at high effort gives 7,052.1 um2
+# of cells and 14,236.3 um2 of macros, 62.2%, which the floorplan check
+# holds to 62.5% within a point.
 set core_width 210.924
 set core_height 162.270
 set margin 2.16
@@ -47,23 +48,25 @@ set pins_under_macros {}
 # Power grid
 # Width, spacing, pitch and offset from the core's west or south edge of
 # each layer's straps (um), in the core and over the macros.
-# Ten M9 pairs fit (21.6 um pitch, 4.2 um from a VDD strap's west edge to
-# its VSS strap's east edge). The drop is worst in the shadow banks, so the
-# pairs are set by them: at 7.82 um a pair is centred on the abutted banks 5
-# and 6, and the others fall on bank 0's west edge, bank 1, bank 4 and bank
-# 7, 4.5 um from the east edge. Centred on the core (6.16 um), bank 7 had
-# VSS on its west edge only and dropped 1.53% (run 012). M7 takes the same
-# offset, so every other M7 pair lies under an M9 pair. M8 keeps release
-# 1.0's 4.0 um.
+# M7, M8 and M9 and their offsets are release 2.0's. At the grade's power
+# the shadow banks dropped 1.41% on VDD and 1.32% on VSS on that grid, most
+# of it along M6 and through the banks' M4 bars and M5 straps (run 016). M5
+# over the macros at half the pitch doubles the cuts on the bars, and M6 in
+# the core at the widest width that the kit allows takes the banks' current
+# sideways to the M7 straps. That moved the worst node to clock buffers in
+# the pair channels, where cells reach an M5 strap through up to 10 um of
+# rail, so the core's M5 straps also go to half the pitch. Each M5 pair
+# takes 10 of a pair channel's 250 M5 tracks, which the write bus uses up
+# to 192 of.
 set core_straps {
-  M5 {0.12 0.072 10.8 0.3}
-  M6 {0.288 0.096 10.8 0.513}
+  M5 {0.12 0.072 5.4 0.3}
+  M6 {0.544 0.096 10.8 0.513}
   M7 {0.544 2.056 10.8 7.82}
   M8 {1.6 1.0 10.8 4.0}
   M9 {1.6 1.0 21.6 7.82}
 }
 set macro_straps {
-  M5 {0.12 0.072 4.32 1.0}
+  M5 {0.12 0.072 2.16 1.0}
 }
 
 # Placement regions: name, instance patterns, box from the core's lower left
