@@ -108,12 +108,10 @@ compact-check-scan:
 	checks/scan_shift $(COMPACT_FINAL_NETLIST) --simulator "$(FOUR_STATE_SIM)" \
 	  --out $(COMPACT_FLOW)/scan_check_final --period-ns $(SCAN_PERIOD_NS) --seed $(SCAN_SEED)
 
-# Pictures of the placed, globally routed and final layouts; the final one
-# is the README's
+# Picture of the final layout (the README shows the 938 MHz grade's)
 COMPACT_PICTURE := $(COMPACT_FLOW)/final/tld_final.png
 $(COMPACT_PICTURE): BUILD_DIR = $(COMPACT_FLOW)
 $(COMPACT_PICTURE): $(COMPACT_FINAL_DEF) $(PROJECT_DIR)/flow/picture.tcl
 	$(call run_picture,$<,$@)
 
 compact-pictures: $(COMPACT_PICTURE)
-	convert $(COMPACT_PICTURE) -resize 560x -colors 64 -strip doc/tld_layout.png
