@@ -354,3 +354,77 @@ fixed before the derivative was built.
      - low
      - CI proves the derivative's placed netlist against revision 1.1's RTL.
      - CI (``make compact-equiv-placed``).
+
+938 MHz grade (release 3.0)
+---------------------------
+
+The plan of the grade (revision 1.1's function at ``clk`` 1.066 ns on
+release 2.0's outline) was reviewed by working cases through it with the
+requirements, the whole plan, the draft limits, the run records, the
+constraints and the macros' Liberty. The period and share arithmetic, the
+2:1 clock ratio, shift mode, the die goal and the port-register window
+(53 ps at 1,066 ps) were recomputed and hold. Five faults were shown, and the
+plan was fixed before the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - Release 2.0's two worst paths at SS were the index accumulator
+       (``s2_total`` to ``previous``, +35.1 ps) and the read ID match
+       (``m_axi_rid`` to the beat line, +39.5 ps). At 1,066 ps they become
+       about -149 and -53 ps, and neither was budgeted. The accumulator is a
+       one-cycle loop that the record rate rests on.
+     - high
+     - Release 2.0's routed layout is timed with the grade's constraints
+       first and its failing endpoints listed by group. The budget table
+       adds both paths, and the accumulator, the record-length loop and the
+       line read stay single-cycle.
+     - The timing study of run 015, and sign-off ``timing`` of the grade.
+   * - F2
+     - The drop must fall from about 1.42% to 1.22% on VDD and from 1.32%
+       to 1.14% on VSS, and sign-off feeds each net at its M9 straps, so M9's
+       width gains nothing. The plan left M5 and M6 out, and the drop goal
+       tests only the worse rail against 1.22%, so VSS at 1.20% would pass.
+     - high
+     - A layer-by-layer study on release 2.0's placed layout with the
+       grade's powers comes first, then a grid designed from it. A check of
+       the project's own holds each rail to its share for releases 2.0 and
+       3.0.
+     - The drop study of run 016, sign-off ``ir``, and ``checks/drop_share.py``
+       with its fault ``drop_share_vss``.
+   * - F3
+     - The locked design file states ``clk`` at 1.25 ns and sign-off runs the
+       bench at the first clock's period. Its power run must match the SDC's
+       period within 1%, so the grade's ``power`` check fails, and a drop
+       taken from a 1.25 ns workload reads about 9% low.
+     - medium
+     - The grade's design file is a generated copy with ``clk`` at 1.066 ns
+       and ``cfg_clk`` at 2.132 ns (``fast/design_json.py``), and the drop
+       study takes its powers from a run with it.
+     - Sign-off ``power`` and ``ir`` of the grade.
+   * - F4
+     - A macro's clock-to-output with the derate is 240 ps and its setup
+       50 ps, so the line read's logic and wire must shrink from 360 to
+       270 ps and the shadow compare's from 410 to 310 ps. A buffer macro's
+       clock pin launches the line read and captures the write fan-out, so
+       skew there trades one for the other.
+     - low
+     - Budgets are stated as the macro's fixed part plus the scaled logic,
+       and useful skew is only for paths with a flop at one end. The grade
+       used none.
+     - The timing study of run 015 and sign-off ``timing``.
+   * - F5
+     - ``scan_in[15]`` and ``scan_out[15]`` are timed on ``cfg_clk``, and the
+       limits' default is 50% of the delay's own clock, 1,066 ps. An SDC with
+       the plan's 533 ps fails sign-off's ``sdc`` item.
+     - low
+     - The plan and ``constraints/tld_fast_func.sdc`` give chain 15's pins
+       1,066 ps and the other scan pins 533 ps.
+     - Sign-off ``sdc`` of the grade.
