@@ -564,3 +564,133 @@ bank 7, 4.5 um from the east edge. The study then gave 1.21% on VDD and 1.13%
 on VSS, within the 1.22% and 1.14% that release 1.0's integration notes leave
 the block. M7 takes the same offset, which keeps every other M7 pair under an
 M9 pair, and M8 keeps 4.0 um.
+
+938 MHz grade (release 3.0)
+---------------------------
+
+Release 3.0 runs revision 1.1's RTL at ``clk`` 1.066 ns (938 MHz), for a
+chip that pairs the block with an LPDDR5X-7500 controller, whose DFI clock at
+1:8 is 937.5 MHz. ``cfg_clk`` stays at half of ``clk`` (2.132 ns), and shift
+stays at 10 ns. Latencies in cycles and the rate of 3.41 indices a cycle do
+not change, so the block decodes about 3.2 billion indices a second. The
+grade is built by the release flow in ``build/fast/flow`` with its own
+settings (``flow/settings/fast.tcl``) and functional constraints
+(``constraints/tld_fast_func.sdc``) on release 2.0's outline, macro rows and
+pins. Its design file is revision 1.1's with the new clock periods
+(``fast/design_json.py``), because sign-off runs the bench and the power
+workload at that period.
+
+Uncertainty stays at 35 ps for setup and 8 ps for hold, since jitter does not
+shrink with the period, and OCV at 5% (10% on the macros). Each port budget
+keeps release 1.0's share of its clock, because the chip splits each cycle at
+the block's pins. The SDC rounds each budget up to a whole picosecond.
+
+===============================  =========  =====  =============  ============
+ports                            clock      share  release 3.0    release 1.0
+===============================  =========  =====  =============  ============
+``m_axi_*``                      clk        50%    533 ps         625 ps
+``tile_cmd_*``                   clk        40%    427 ps         500 ps
+``idx_*``, ``state_*``           clk        36%    384 ps         450 ps
+``s_axil_*``, ``cfg_*``          cfg_clk    44%    939 ps         1,100 ps
+``rst_n``, scan pins of clk      clk        50%    533 ps         625 ps
+``scan_in[15]``, ``scan_out[15]``  cfg_clk  50%    1,066 ps       625 ps
+every port in shift              both       -      4.0 ns         4.0 ns
+===============================  =========  =====  =============  ============
+
+A path between registers loses 184 ps against release 2.0. A macro's
+clock-to-output (240 ps with its derate) and setup (50 ps) do not scale, so a
+path through a macro loses the whole 184 ps from its logic and wire. The
+line read then has 270 ps for logic and wire (was 360 ps), and the shadow
+compare 310 ps (was 410 ps). The record-length loop, the index accumulator
+(``s2_total`` to ``previous``) and the line read stay single-cycle, since the
+rate and the branch latencies rest on them.
+
+Timing levers
+~~~~~~~~~~~~~
+
+We timed release 2.0's routed layout with the grade's constraints first
+(run 015). Setup failed on 2,402 endpoints, worst in the index accumulator
+(-156.6 ps), the record-length loop (-133.3 ps), the line read (-102.6 ps)
+and the fetch select (-79.0 ps), with wire under 6% of every group's worst
+path. Those paths were synthesized for 1.25 ns, so the first lever is
+synthesis at the grade's clock. At the release's medium effort this left
+-66 ps on global routes, at high effort -23.9 ps, and every endpoint still
+failing was a port path of the read ID match (``m_axi_rid`` into the read
+table).
+
+The second lever is placement. Placed freely, the read table's 320 registers
+went to the south-west beside the decoder, 240 um of wire from the
+``m_axi_rid`` pins on the north edge. A placement region keeps them and the
+beat line register in the north strip above the upper buffer row, from the
+third pair's west edge to the east edge (87 x 11 um, about 115 um2 of flops).
+The unmatched-beat flag stays out of it, because its 32-bit counter lies in
+the configuration logic in the south-west and its carry starts at the flag.
+With the region the grade met timing on extracted wires. Threshold voltage
+is left to synthesis and repair (about 10% SLVT against the 32% limit),
+useful skew was not needed, and no RTL change was made.
+
+Power grid
+~~~~~~~~~~
+
+The macros are counted at 2.35 mW a buffer macro and 1.41 mW a shadow bank,
+the specification's powers scaled to 938 MHz, and the workload runs at
+1.066 ns. On release 2.0's grid sign-off gave 1.41% on VDD and 1.32% on VSS
+(131.9 mW), over the block's share of 1.22% and 1.14%. The drop study
+(run 016) made each layer nearly lossless in turn on release 2.0's placed
+layout with these powers. M6 took the worst drop from 1.41% to 0.76% (VDD),
+the macros' M4 bars and V4 cuts to 1.05%, M5 to 1.07%, M7 to 1.03%, and M8
+only to 1.30%. The drop is in the shadow banks, whose current runs through
+their M4 bars and M5 straps and then sideways along M6 to the M7 straps.
+
+M7 straps are already at the widest width that the kit allows on M6 and
+M7, and their pitch is tied to M9's, and M8 carries little of the drop, so the
+grade changes M5 over the macros and M6 in the core. With those two changes
+the banks dropped less, and the worst nodes moved to clock buffers in the
+pair channels, whose current runs along up to 10 um of rail to the core's M5
+straps. These were only seen on the final layout, since a placed layout has
+no clock trees, so the core's M5 straps also go to half the pitch.
+
+==================  =======================  =========================
+straps              release 2.0              release 3.0
+==================  =======================  =========================
+M5 over macros      0.12 um, pitch 4.32 um   0.12 um, pitch 2.16 um
+M5 in the core      0.12 um, pitch 10.8 um   0.12 um, pitch 5.4 um
+M6 in the core      0.288 um, pitch 10.8 um  0.544 um, pitch 10.8 um
+M7, M8, M9          as release 2.0           as release 2.0
+==================  =======================  =========================
+
+Sign-off then gave 0.93% on VDD and 0.95% on VSS (run 016). M8 and M9, the
+block's supply pins, keep release 2.0's positions, so the chip's grid lands
+where it did on release 2.0.
+
+The denser M5 over the macros doubles the V4 cuts on the M4 bars and
+shortens each bar's run. It costs M5 tracks only over the macros, where
+signals hardly run (at most 48 of 348 tracks over a buffer macro). The core's
+M5 pairs take 20 of a pair channel's 250 M5 tracks, against 10 before, and
+the write bus uses up to 192. The wider
+M6 straps take about 6 more M6 tracks in each horizontal strip and about 24
+over each macro, against at least 266 that the line read leaves free there.
+Neither takes a track from the write bus in the pair channels. M6 straps in
+the macro grid were tried and rejected, since the grid generator then drops
+the core's M6 over every macro, and a 0.416 um M6 left V6 arrays 2 nm apart
+at the strap's edges.
+
+Hold and the channels
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold at FF was +6.7 ps in release 2.0, and faster cells make it harder. The
+grade's repair added hold buffers in the pair and pin channels, which stayed
+under the routing limits (global routes used 18.7% of the resources with no
+overflow), and hold at FF ends near +9 ps.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make fast-final`` builds the grade, ``make fast-handoff`` its views in
+``build/fast/handoff`` against its own pin table, and ``make
+fast-own-checks``, ``fast-equiv`` and ``fast-check-drop`` its own checks,
+proof and drop shares. CI places it and runs ``--early``, its placed-layout
+checks and the proof of its placed netlist beside the other builds. ``make
+signoff`` builds and signs off all four configurations from a clean
+checkout, and checks that releases 1.0, 1.1 and 2.0 still come out bit for
+bit.
