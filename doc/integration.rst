@@ -341,3 +341,100 @@ release 2.0 its latest path starts at the prefetcher's read-issue flop
 (``u_prefetch.ar_valid``) and reaches the pin through a chain of small
 inverters, which repair left as it was because the path meets sign-off's
 budget counted from the registers' mean arrival.
+
+Release 3.0, the 938 MHz grade
+------------------------------
+
+Release 3.0 is revision 1.1's function at ``clk`` 1.066 ns (938 MHz) and
+``cfg_clk`` 2.132 ns, for chips that run the fabric from an LPDDR5X-7500
+controller's DFI clock. Its RTL, registers, ``ID`` (0x544C4402), latencies in
+cycles and ports are revision 1.1's, and its outline and pins are release
+2.0's. It was synthesized and laid out afresh, so its views replace release
+2.0's as a whole. ``make fast-handoff`` builds them into
+``build/fast/handoff`` and runs the same checks as on release 2.0's views,
+against the grade's own pin table. Figures in this section come from run
+017 unless a line says otherwise.
+
+``cfg_clk`` must be ``clk`` divided by two with rising edges aligned at the
+pins, and both run at 10 ns in shift. The port budgets keep release 1.0's
+shares of the period, so the chip's side of each port has the rest.
+
+===============================  =========  =============  =============
+ports                            clock      release 2.0    release 3.0
+===============================  =========  =============  =============
+``m_axi_*``                      clk        625 ps         533 ps
+``tile_cmd_*``                   clk        500 ps         427 ps
+``idx_*``, ``state_*``           clk        450 ps         384 ps
+``s_axil_*``, ``cfg_*``          cfg_clk    1,100 ps       939 ps
+``rst_n``, scan pins of clk      clk        625 ps         533 ps
+``scan_in[15]``, ``scan_out[15]``  cfg_clk  625 ps         1,066 ps
+every port in shift              both       4.0 ns         4.0 ns
+===============================  =========  =============  =============
+
+==========================  ==========================  ==========================
+item                        release 2.0                 release 3.0
+==========================  ==========================  ==========================
+die, core, pins             215.244 x 166.590 um        the same
+M8, M9 straps (the pins)    as the pin table            the same positions
+M5 straps, core             pitch 10.8 um               pitch 5.4 um
+M5 straps over macros       pitch 4.32 um               pitch 2.16 um
+M6 straps, core             0.288 um                    0.544 um
+power at TT, workload       112.8 mW at 1.25 ns         132.1 mW at 1.066 ns
+drop VDD, VSS (block)       1.21%, 1.13%                0.93%, 0.95%
+mean insertion, clk         224 ps SS, 132 ps FF        230 ps SS, 135 ps FF
+mean insertion, cfg_clk     233 ps SS, 129 ps FF        237 ps SS, 131 ps FF
+==========================  ==========================  ==========================
+
+The block's supply pins are release 2.0's M8 and M9 straps, at the same
+positions (pin table Block pins of the 938 MHz grade), so the chip's grid
+lands where it did. The grade's denser M5 and wider M6 straps lie under them.
+The block's drop stays within release 1.0's share of 1.22% on VDD and 1.14%
+on VSS, so the chip may still drop 1.78% on VDD and 1.86% on VSS at the
+block. The chip's own drop grows with its clock too, so it should be
+checked again at 938 MHz. The macros' powers are the specification's scaled
+to 938 MHz (2.35 and 1.41 mW), and their views are typical only, so power
+and drop are estimates.
+
+The timing models are written at the new periods. Each model is compared
+with the flat block timed by the layout tool that wrote it (3,864 port
+slacks within the tolerance). Timed by OpenSTA, the block reads some
+complex cells (AO332, OA332) up to 10 ps faster than the layout tool does,
+so the models are pessimistic against sign-off's timing by up to 15.7 ps on
+a few ``s_axil_araddr`` inputs at SS, and by less elsewhere (measured on
+trial 3's views, run 015).
+
+Every arc moved against release 2.0. The table gives, by interface, the
+worst port slack of release 2.0 (at 1.25 ns) and of release 3.0 (at
+1.066 ns), as ``checks/port_slack_diff.py`` reads them from the two builds'
+``handoff-check-timing`` results (both from run 017). These slacks count the
+port delays from the clock ports, as the models do, so they include the
+clock insertion. The setup slack of a port loses the period's 184 ps (368 ps
+on ``cfg_clk``) and gains back the smaller budget, so the column "arcs"
+gives the change that the new layout made, which is the change in slack
+less that shift. Hold does not depend on the period.
+
+======================  ============  ========  ==========  ==========  ========  =========
+interface               check         clock     2.0 worst   3.0 worst   shift     arcs
+======================  ============  ========  ==========  ==========  ========  =========
+fabric read port        setup at SS   clk       -71.7 ps    -114.5 ps   -92 ps    +49 ps
+tile commands           setup at SS   clk       +131.5 ps   -39.2 ps    -111 ps   -60 ps
+configuration port      setup at SS   cfg_clk   +828.5 ps   +600.5 ps   -207 ps   -21 ps
+index link              setup at SS   clk       +129.9 ps   +12.6 ps    -118 ps   +1 ps
+state link              setup at SS   clk       +113.2 ps   +69.3 ps    -118 ps   +74 ps
+resets                  setup at SS   clk       +597.7 ps   +532.1 ps   -92 ps    +26 ps
+scan                    setup at SS   clk       +3.7 ps     -36.3 ps    -92 ps    +52 ps
+fabric read port        hold at FF    clk       -87.7 ps    -94.2 ps    0         -7 ps
+tile commands           hold at FF    clk       -85.4 ps    -88.6 ps    0         -3 ps
+configuration port      hold at FF    cfg_clk   -111.9 ps   -110.8 ps   0         +1 ps
+index link              hold at FF    clk       -84.8 ps    -93.9 ps    0         -9 ps
+state link              hold at FF    clk       -98.8 ps    -93.8 ps    0         +5 ps
+resets                  hold at FF    clk       -85.7 ps    -90.6 ps    0         -5 ps
+scan                    hold at FF    clk       -77.5 ps    -94.2 ps    0         -17 ps
+======================  ============  ========  ==========  ==========  ========  =========
+
+A chip that was timed with the 2.0 models must be timed again with the 3.0
+models at the new clocks. Single ports moved by up to 190 ps in setup at SS,
+most of it the shift. Of the interfaces' worst ports, the tile commands'
+lost the most beyond the shift (60 ps, ``tile_cmd_tile[5]``). We did not
+trace its path against release 2.0's. Sign-off's slack check, which counts
+the budgets from the registers' mean arrival, passes on every port.

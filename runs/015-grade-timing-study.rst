@@ -118,6 +118,29 @@ The index accumulator, the shadow compare and the write fan-out have no
 endpoint within 150 ps of failing. SLVT is 10.1% of cells (the limit is
 32%), chosen by synthesis and repair.
 
+Hand-off timing check
+---------------------
+
+The hand-off timing check on trial 3's views failed on four
+``s_axil_araddr`` inputs at SS and TT, by 0.1 to 0.2 ps over its bound::
+
+  FAIL: SS: input s_axil_araddr[11] setup cfg_clk: model 869.4 ps, block 884.9 ps: -15.5 ps pessimistic, over 15.5 ps (32 endpoints 13.5 ps apart)
+
+The check timed the flat block with OpenROAD and the model, which the
+layout tool writes, with OpenSTA. We measured each endpoint's arrival and
+required time for these inputs. The model is lower than even the latest
+arrival against the earliest required time (884.9 ps), so it does not fold
+endpoints. Timed by the layout tool, the same block gives 869.4 ps, equal to
+the model, and over all inputs the model is within 0.3 ps of it. The two
+timers differ on two complex cells of the worst path: OA332x1 B2 to Y
+falling, 79.3 ps in OpenSTA and 89.2 ps in the layout tool, and AO332x1 A2 to
+Y rising, 51.0 and 56.0 ps, with the same slew and load. OpenSTA follows
+the worst conditional arc of the kit's tables, and the layout tool reads
+5 to 10 ps more. The check now times the flat block with the layout tool,
+so that it measures what the model loses, and the integration notes give
+the pessimism against OpenSTA. It then passed at SS, FF and TT on trial 3
+and on the committed build, and in run 017 on all four builds.
+
 Levers not used
 ---------------
 

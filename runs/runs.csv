@@ -13,3 +13,5 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 012,2026-12-21,03cefa7,final,1.25,27.4,0.0,7.3,0,0,8880.2,35858,"compact derivative, two trials on core 210.924 x 162.270 um: trial 1 (grid centred) sign-off setup +28.4 ps, drop 1.20% VDD and 1.53% VSS at shadow bank 7; drop study of five M9 offsets on placed layouts; trial 2 (M9 and M7 at 7.82 um) 1.21% and 1.13% in the study; flow figures of trial 2"
 013,2026-12-21,b7e190d,signoff,1.25,35.1,0.0,6.7,0,0,8880.2,35858,"make signoff from a clean checkout: releases 1.0 and 1.1 rebuilt with run 010's final DEFs and netlists, SIGNOFF PASS (30 and 31 passed, record 20/20 each); compact derivative SIGNOFF PASS with --record (29 passed, faults 16/16), drop 1.21% VDD and 1.13% VSS, 136 minutes"
 014,2026-12-21,e950e04,release,1.25,35.1,0.0,6.7,0,0,8880.2,35858,"release 2.0: signoff run --release of tld_compact on the run 013 build, SIGNOFF PASS (30 passed, record 20/20 against run 013, goals 5/5 with the drop goal)"
+015,2026-12-21,a7ce99a,final,1.066,17.4,0.0,9.4,0,0,8686.4,35858,"938 MHz grade: release 2.0's layout at 1.066 ns fails 2402 endpoints (-156.6 ps); trials 0 to 3 (synthesis effort, read table region); trial 3 +17.4 ps in the flow, +24.5 ps setup and +7.6 ps hold at FF at sign-off"
+016,2026-12-21,cd582a3,final,1.066,28.8,0.0,10.8,0,0,8752.9,35858,"drop study at 938 MHz: 1.41%/1.32% on release 2.0's grid; six grids; committed grid (M5 pitch 5.4 core and 2.16 over macros, M6 0.544 core) 0.93% VDD, 0.95% VSS at sign-off"
