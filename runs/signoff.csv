@@ -53,3 +53,21 @@ tld_eco,setup_slack_ns,0.041262
 tld_eco,synth_cells,51943
 tld_eco,timed_endpoints,55573
 tld_eco,wire_length_um,590342
+tld_fast,bench_branch_request_cycles,5
+tld_fast,bench_indices_per_cycle,3.41
+tld_fast,bench_line_bound_records_per_cycle,0.77
+tld_fast,bench_slow_indices_per_cycle,2.06
+tld_fast,bench_target_record_cycles,5
+tld_fast,bench_tile_switch_cycles,0
+tld_fast,cell_area_um2,8752.87
+tld_fast,core_area_um2,34226.6
+tld_fast,die_area_um2,35857.5
+tld_fast,excepted_endpoints,0
+tld_fast,exceptions,1
+tld_fast,hold_slack_ns,0.010712
+tld_fast,period_ns,1.066
+tld_fast,power_mw,132.055
+tld_fast,setup_slack_ns,0.028283
+tld_fast,synth_cells,48751
+tld_fast,timed_endpoints,55573
+tld_fast,wire_length_um,594688
