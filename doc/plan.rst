@@ -681,7 +681,7 @@ Hold and the channels
 Hold at FF was +6.7 ps in release 2.0, and faster cells make it harder. The
 grade's repair added hold buffers in the pair and pin channels, which stayed
 under the routing limits (global routes used 18.7% of the resources with no
-overflow), and hold at FF ends near +9 ps.
+overflow), and hold at FF ends at +10.7 ps at sign-off (run 017).
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~

@@ -4,22 +4,26 @@ The tile-list decoder sits between binning and triangle setup in a phone
 GPU's replay front end. For each tile it walks a linked list of 64-byte
 chunks over an AXI4 read port, decodes one record a cycle and sends primitive
 indices and changed draw state to the setup engine on two valid/ready links.
-It is built for ASAP7 at 800 MHz with eight tile contexts, 16
-`fakeram_256x64` chunk-buffer macros and 8 `fakeram7_256x34` shadow banks, on
-the memory release that withdrew `fakeram_256x128`.
+It is built for ASAP7 at 800 MHz, and as a 938 MHz grade, with eight tile
+contexts, 16 `fakeram_256x64` chunk-buffer macros and 8 `fakeram7_256x34`
+shadow banks, on the memory release that withdrew `fakeram_256x128`.
 
-<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 2.0">
+<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 3.0">
 
-The picture is the routed block of release 2.0, the compact derivative (run
-013). **Release 2.0 is commit e950e04.** It has revision 1.1's function on a
-die of 35,858 um2, a tenth less than release 1.0's 39,941 um2, from a fresh
-synthesis and layout with settings of its own. **Release 1.1 is commit
-6aced97** (the `OUTPUT_STALLS` counter at 0x02C and `ID` 0x544C4402, made as
-a functional ECO on release 1.0's routed database), and **release 1.0 is
-commit c6fcb21**. `make` still rebuilds both bit for bit, and `make signoff`
-checks that. `make signoff` from a clean checkout gives SIGNOFF PASS for all
-three configurations (run 013), and `signoff run signoff/tld_compact.toml
---release` on the release commit passes with nothing open (run 014).
+The picture is the routed block of release 3.0, the 938 MHz grade (run
+017). **Release 3.0** runs revision 1.1's function
+at `clk` 1.066 ns (938 MHz, an LPDDR5X-7500 controller's DFI clock) on
+release 2.0's outline and pins, with the same latencies in cycles. It was
+synthesized for its clock, its read table is placed by the `m_axi_rid` pins,
+and its power grid is denser. **Release 2.0 is commit e950e04** (revision
+1.1's function on a die a tenth smaller), **release 1.1 is commit 6aced97**
+(the `OUTPUT_STALLS` counter at 0x02C and `ID` 0x544C4402, made as a
+functional ECO on release 1.0's routed database), and **release 1.0 is
+commit c6fcb21**. `make` still rebuilds all three bit for bit, and `make
+signoff` checks that. `make signoff` from a clean checkout gives SIGNOFF PASS
+for all four configurations (run 017). The release run, `signoff run
+signoff/tld_fast.toml --release`, is made on the commit that holds run 017's
+records (run 018).
 
 ## Targets and results
 
@@ -27,30 +31,38 @@ Release 1.0's figures come from run 007 and revision 1.1's from run 010;
 run 013 rebuilt both and gave the same figures. Release 2.0's come from run
 013 (`make signoff` from a clean checkout of commit b7e190d), whose sign-off
 of `signoff/tld_compact.toml` holds release 1.0's locked limits with the
-die at most 35,946 um2.
+die at most 35,946 um2. Release 3.0's come from run 017 (`make signoff`
+from a clean checkout of commit 247596e), whose sign-off of
+`signoff/tld_fast.toml` holds the grade's locked limits: `clk` at 1.066 ns,
+`cfg_clk` at 2.132 ns, port budgets at release 1.0's shares of the period,
+the macros' powers scaled to 938 MHz and the die of release 2.0. Run 017
+rebuilt releases 1.0, 1.1 and 2.0 bit for bit and signed them off again with
+the same figures.
 
-| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) |
-|---|---|---|---|---|
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF |
-| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup |
-| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 |
-| branch decode to read request | at most 5 cycles | 5 | 5 | 5 |
-| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 |
-| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed |
-| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% |
-| die | at most 39,941 um2 (2.0: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 |
-| starting utilization | 56% (2.0: 62.5%), within a point | 56.0% | the same | 62.5% |
-| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS |
-| withdrawn 256x128 macro | no instance | none | none | none |
-| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 |
-| LVS, clock checks, electrical | pass | pass | pass | pass |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) |
+|---|---|---|---|---|---|
+| `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns |
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF |
+| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup |
+| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 |
+| branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 |
+| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 |
+| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed |
+| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% | 10.2% |
+| die | at most 39,941 um2 (2.0, 3.0: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 | release 2.0's outline and pins |
+| starting utilization | 56% (2.0, 3.0: 62.5%), within a point | 56.0% | the same | 62.5% | 62.2% |
+| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS | 0.93% VDD, 0.95% VSS |
+| withdrawn 256x128 macro | no instance | none | none | none | none |
+| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| LVS, clock checks, electrical | pass | pass | pass | pass | pass |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 
 Placed counts leave out taps and fill. The block draws 113.0 mW at TT on
 the workload in 1.0 and 1.1, and 112.8 mW in 2.0, about 96.5 mW of it in the
-macros. The placed count is over the estimate because eight contexts are
+macros. Release 3.0 draws 132.1 mW at 938 MHz, 112.7 mW of it in the macros
+at their scaled powers. The placed count is over the estimate because eight contexts are
 needed for the 24 macros that the requirements fix (run 001).
 
 The ECO of revision 1.1 has targets of its own in `signoff/tld_eco.toml`, on
@@ -71,7 +83,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs three jobs side by side. The first is the sign-off command's `lock`,
+It runs four jobs side by side. The first is the sign-off command's `lock`,
 `design`, `bench`, `mutants` and `coverage` checks of release 1.0
 (`signoff/tld.toml`) and revision 1.1 (`signoff/tld_eco.toml`), themselves
 side by side. The second is release 1.0's flow through placement (which
@@ -83,21 +95,45 @@ both revisions, and the project's floorplan, SLVT, constraint-log and
 withdrawn-macro checks. The third is the same for the compact derivative:
 its synthesis and placement, the proof of its placed netlist against
 revision 1.1's RTL, its early run, and its floorplan, SLVT, constraint-log
-and withdrawn-macro checks. On commit 75f35c9 it took 8 minutes 51 seconds
-from a clean clone on this machine, otherwise idle: 524 s for `make ci`, of
-which the function checks, the longest of the three jobs, took 391 s. `make
-model` runs the Murphi models, outside CI.
+and withdrawn-macro checks. The fourth does the same for the 938 MHz grade.
+`make model` runs the Murphi models, outside CI.
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
-three configurations one after the other: release 1.0's synthesis and
-layout to GDS, its hand-off views and checks and its own checks (scan shift
-through all 16 chains, the four-state X check, SLVT share, floorplan with
-the frozen outline, clock balance and insertion, the withdrawn macro); then
-revision 1.1's ECO with its views, checks, own checks and equivalence proof;
-the check that both final DEFs and netlists equal run 010's
-(`runs/released.sha256`); then the compact derivative with its views,
-checks, own checks and equivalence proof; then the three sign-off runs. It
-took 136 minutes on eight threads in run 013.
+four configurations, two at a time (`SIGNOFF_STREAMS`), each from its build
+to its sign-off run: release 1.0's synthesis and layout to GDS, its hand-off
+views and checks and its own checks (scan shift through all 16 chains, the
+four-state X check, SLVT share, floorplan with the frozen outline, clock
+balance and insertion, the withdrawn macro); revision 1.1's ECO with its
+views, checks, own checks and equivalence proof; the compact derivative and
+the 938 MHz grade, each with its views, checks, own checks, equivalence
+proof and the drop share of each rail (`checks/drop_share.py` on a sign-off
+drop run); and the check that releases 1.0, 1.1 and 2.0 come out with the
+final DEFs and netlists of runs 010 and 013 (`runs/released.sha256`). It
+took 109 minutes on eight threads in run 017, against 136 minutes for three
+configurations one after the other in run 013.
+
+### The 938 MHz grade
+
+Release 3.0 is built by the release flow's own scripts from revision 1.1's
+source, in `build/fast/flow`, with its settings in `flow/settings/fast.tcl`
+(release 2.0's outline, rows and pins, a placement region for the read
+table, and its power grid) and its functional constraints in
+`constraints/tld_fast_func.sdc`, which the flow reads through `FUNC_SDC`.
+Its design file, `build/fast/design.json`, is revision 1.1's with the
+grade's clocks (`fast/design_json.py`), so that sign-off runs the bench and
+the power workload at 1.066 ns. The plan's section 938 MHz grade derives the
+budgets, the placement region and the grid, run 015 records the timing
+study and the trials, and run 016 the drop study and the grids.
+
+| step | make target | what it does |
+|---|---|---|
+| design file | `fast-design` | revision 1.1's design file with `clk` at 1.066 ns and `cfg_clk` at 2.132 ns |
+| placement | `fast-place` | synthesis of the patched copy at high effort with the grade's constraints, floorplan, placement |
+| layout | `fast-final` | clock trees, routing, final files and GDS |
+| views | `fast-handoff` | views in `build/fast/handoff`, checked as release 1.0's are, with the pin table `doc/integration_pins_fast.rst` |
+| checks | `fast-own-checks`, `fast-equiv`, `fast-check-drop` | the project's own checks of the final layout, the proof of the final netlist against revision 1.1's RTL, and each rail's drop against its share |
+| CI | `fast-ci-checks`, `fast-equiv-placed`, `fast-early` | the checks, the proof and `--early` on the placed layout |
+| study | `timing-study` | failing or near endpoints of a stage's database by path group (`flow/timing_study.tcl`) |
 
 ### The compact derivative
 
@@ -143,13 +179,16 @@ rebuilt by make from committed files.
 ## Hand-off
 
 `make handoff` builds release 1.0's views into `build/handoff`, `make
-eco-handoff` revision 1.1's into `build/eco/handoff`, and `make
-compact-handoff` release 2.0's into `build/compact/handoff`, each from its
-routed database, and checks each view against its layout. The Integration
-notes in `doc/` give the pins, supply, clocks, resets, halo and memory map,
-and what each later release changes for the integrator: for 1.1 the
-register map, `ID` and the arcs that moved, for 2.0 the outline, pin
-positions, straps, drop and arcs.
+eco-handoff` revision 1.1's into `build/eco/handoff`, `make compact-handoff`
+release 2.0's into `build/compact/handoff`, and `make fast-handoff` release
+3.0's into `build/fast/handoff`, each from its routed database, and checks
+each view against its layout. The timing check times the flat block with
+the layout tool that writes the models (run 015). The Integration notes in
+`doc/` give the pins, supply, clocks, resets, halo and memory map, and what
+each later release changes for the integrator: for 1.1 the register map,
+`ID` and the arcs that moved, for 2.0 the outline, pin positions, straps,
+drop and arcs, for 3.0 the clocks, port budgets, power, drop, straps and
+arcs.
 
 | view | file | check |
 |---|---|---|
@@ -160,12 +199,12 @@ positions, straps, drop and arcs.
 | netlist without physical cells, final netlist | `tld.v`, `tld_final.v` | `handoff-check-netlist` |
 | parasitics | `tld.spef` | `handoff-check-netlist` |
 | constraints of each mode | `tld_func.sdc`, `tld_shift.sdc` | `handoff-check-netlist` |
-| pin table | `doc/integration_pins.rst` (1.0 and 1.1), `doc/integration_pins_compact.rst` (2.0), both generated | `pin-table-check`, `compact-pin-table-check` |
+| pin table | `doc/integration_pins.rst` (1.0 and 1.1), `doc/integration_pins_compact.rst` (2.0), `doc/integration_pins_fast.rst` (3.0), all generated | `pin-table-check`, `compact-pin-table-check`, `fast-pin-table-check` |
 
 Every check of the project's own has a `[[fault]]` entry in
-`signoff/tld.toml`, `signoff/tld_eco.toml` or `signoff/tld_compact.toml`
-that plants its bad input; the sign-off run's `faults` check sees each one
-fail.
+`signoff/tld.toml`, `signoff/tld_eco.toml`, `signoff/tld_compact.toml` or
+`signoff/tld_fast.toml` that plants its bad input; the sign-off run's
+`faults` check sees each one fail.
 
 ## Layout of the repository
 
@@ -175,36 +214,57 @@ fail.
 | `tb/`, `tests/cases/` | self-checking testbench, its memory models and its generated cases |
 | `model/` | reference model, case generator, Murphi models |
 | `eco/` | revision 1.1: the RTL and bench patches, and the ECO's make rules |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement and later stages (Tcl), floorplan settings of each build (`flow/settings/`), the compact derivative's make rules, the ECO stage and its patch finder, strip and drop studies |
+| `fast/` | the 938 MHz grade's design file generator |
+| `constraints/` | SDC for the `func` and `shift` modes, and the grade's `func` SDC |
+| `flow/` | floorplan, power grid, scan, placement and later stages (Tcl), floorplan settings of each build (`flow/settings/`), the compact derivative's and the grade's make rules, the ECO stage and its patch finder, strip, drop and timing studies |
 | `tools/` | everything that names the team's tools |
 | `checks/` | the project's own checks, and those of the hand-off views |
 | `tests/faults/` | bad inputs that each own check must catch |
-| `signoff/` | sign-off configurations of the three releases, the generated `[frozen]` table, and the locked limits |
+| `signoff/` | sign-off configurations of the four releases, the generated `[frozen]` table, and the locked limits |
 | `doc/` | interface, plan, review table, protocol models, integration notes, pin tables |
 | `runs/` | run table, run records, the recorded sign-off figures and the released layouts' hashes |
 
 ## Status
 
-Release 2.0 is signed off. Run 013, `make signoff` from a clean checkout
-of commit b7e190d, rebuilt releases 1.0 and 1.1 with run 010's final DEFs
-and netlists and gave SIGNOFF PASS for both (30 and 31 passed, record 20 of
-20 each), then built the compact derivative and gave SIGNOFF PASS for
-`tld_compact` (29 passed, faults 16 of 16) with --record, whose figures
-`runs/signoff.csv` now holds. Every own check and hand-off check of the three
-passed. Run 014, the release run of `tld_compact` on e950e04, passed with
-nothing open (30 passed, record 20 of 20). Nothing is listed as pending.
+Release 3.0 is signed off. Run 017, `make signoff` from a clean checkout
+of commit 247596e, built the 938 MHz grade and gave SIGNOFF PASS for
+`tld_fast` with --record (29 passed, faults 17 of 17, goals 5 of 5), whose
+figures `runs/signoff.csv` now holds. It rebuilt releases 1.0, 1.1 and 2.0
+with the final DEFs and netlists of runs 010 and 013 and gave SIGNOFF PASS
+for `tld` (30 passed, record 20 of 20, faults 16 of 16), `tld_eco` (31
+passed, record 20 of 20, faults 3 of 3) and `tld_compact` (30
+passed, record 20 of 20, faults 17 of 17). Every own check, drop-share check
+and hand-off check of the four passed. Run 018 is the release run of
+`tld_fast` on that commit. Nothing is listed as pending.
 
-Closed with release 2.0: the derivative's settings, floorplan derivation
-and drop study (plan and run 012), its make rules, sign-off configuration,
-pin table, views, own checks and proofs, CI of its placed layout beside
-release 1.0's, the floorplan check that reads each build's frozen outline
-and fails on a pin under a macro, the route and ECO stages that stop when
-the router leaves no report, the integration notes for 2.0, and review rows
-C1 to C5.
+Closed with release 3.0: the grade's constraints, design file, settings and
+make rules, the timing study by path group and its four trials (run 015),
+the drop study and the grid (run 016), the per-rail drop-share check for
+releases 2.0 and 3.0 with its fault, its sign-off configuration, pin table,
+views, own checks and proofs, CI of its placed layout beside the other
+builds, release 2.0 in `runs/released.sha256`, the period column of
+`runs/runs.csv`, the integration notes for 3.0, and review rows F1 to F5.
 
 Open or weak, each written up in `runs/` or `doc/`:
 
+- The grade's read ID match has the least setup margin of any path group
+  (+28.8 ps in the flow's timing, run 017), and its worst path still has
+  five buffers and inverters from the north pins. It rests on the placement region of the read
+  table (run 015).
+- The grade's timing models are pessimistic against OpenSTA by up to
+  15.7 ps on a few `s_axil_araddr` inputs, because the layout tool, which
+  writes them, reads two complex cells slower than the kit's tables. The
+  hand-off timing check times the block with the layout tool (run 015).
+- The grade's drop was judged on the final layout: the placed layout, which
+  has no clock trees, read 0.93% where the final read 1.26% on one grid
+  (run 016).
+- Every timing-model arc of 3.0 moved against 2.0. Beyond the change of
+  period and budgets, the tile commands' worst port lost 60 ps in setup at
+  SS, and its path was not traced (integration notes). The chip must be
+  timed again with the 3.0 models at the new clocks.
+- The X check of the grade runs revision 1.1's bench on the RTL at the
+  bench's own period. The RTL is the same, and the check is of cycles, not
+  of time.
 - The derivative's drop is within the block's share by 0.01% on each rail
   (1.21% of 1.22% on VDD, 1.13% of 1.14% on VSS). The grid's widths and
   pitches are release 1.0's, and of the five M9 offsets studied only the
