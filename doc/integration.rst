@@ -359,17 +359,17 @@ against the grade's own pin table. Figures in this section come from run
 pins, and both run at 10 ns in shift. The port budgets keep release 1.0's
 shares of the period, so the chip's side of each port has the rest.
 
-===============================  =========  =============  =============
-ports                            clock      release 2.0    release 3.0
-===============================  =========  =============  =============
-``m_axi_*``                      clk        625 ps         533 ps
-``tile_cmd_*``                   clk        500 ps         427 ps
-``idx_*``, ``state_*``           clk        450 ps         384 ps
-``s_axil_*``, ``cfg_*``          cfg_clk    1,100 ps       939 ps
-``rst_n``, scan pins of clk      clk        625 ps         533 ps
-``scan_in[15]``, ``scan_out[15]``  cfg_clk  625 ps         1,066 ps
-every port in shift              both       4.0 ns         4.0 ns
-===============================  =========  =============  =============
+===================================  =========  =============  =============
+ports                                clock      release 2.0    release 3.0
+===================================  =========  =============  =============
+``m_axi_*``                          clk        625 ps         533 ps
+``tile_cmd_*``                       clk        500 ps         427 ps
+``idx_*``, ``state_*``               clk        450 ps         384 ps
+``s_axil_*``, ``cfg_*``              cfg_clk    1,100 ps       939 ps
+``rst_n``, scan pins of clk          clk        625 ps         533 ps
+``scan_in[15]``, ``scan_out[15]``    cfg_clk    625 ps         1,066 ps
+every port in shift                  both       4.0 ns         4.0 ns
+===================================  =========  =============  =============
 
 ==========================  ==========================  ==========================
 item                        release 2.0                 release 3.0

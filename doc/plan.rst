@@ -461,7 +461,7 @@ record-length loop  under 700 ps                    header table, fit check,
                                                     queue shift
 shadow compare      under 700 ps                    macro output, 34-bit
                                                     compare, write enable
-port inputs         1,250 less the port budget       625 ps north, 500 ps west,
+port inputs         1,250 less the port budget      625 ps north, 500 ps west,
                                                     450 ps south
 hold into macros    50 ps at every corner           the macros' Liberty
 ==================  ==============================  ===========================
@@ -585,17 +585,17 @@ shrink with the period, and OCV at 5% (10% on the macros). Each port budget
 keeps release 1.0's share of its clock, because the chip splits each cycle at
 the block's pins. The SDC rounds each budget up to a whole picosecond.
 
-===============================  =========  =====  =============  ============
-ports                            clock      share  release 3.0    release 1.0
-===============================  =========  =====  =============  ============
-``m_axi_*``                      clk        50%    533 ps         625 ps
-``tile_cmd_*``                   clk        40%    427 ps         500 ps
-``idx_*``, ``state_*``           clk        36%    384 ps         450 ps
-``s_axil_*``, ``cfg_*``          cfg_clk    44%    939 ps         1,100 ps
-``rst_n``, scan pins of clk      clk        50%    533 ps         625 ps
-``scan_in[15]``, ``scan_out[15]``  cfg_clk  50%    1,066 ps       625 ps
-every port in shift              both       -      4.0 ns         4.0 ns
-===============================  =========  =====  =============  ============
+===================================  =========  =====  =============  ============
+ports                                clock      share  release 3.0    release 1.0
+===================================  =========  =====  =============  ============
+``m_axi_*``                          clk        50%    533 ps         625 ps
+``tile_cmd_*``                       clk        40%    427 ps         500 ps
+``idx_*``, ``state_*``               clk        36%    384 ps         450 ps
+``s_axil_*``, ``cfg_*``              cfg_clk    44%    939 ps         1,100 ps
+``rst_n``, scan pins of clk          clk        50%    533 ps         625 ps
+``scan_in[15]``, ``scan_out[15]``    cfg_clk    50%    1,066 ps       625 ps
+every port in shift                  both       -      4.0 ns         4.0 ns
+===================================  =========  =====  =============  ============
 
 A path between registers loses 184 ps against release 2.0. A macro's
 clock-to-output (240 ps with its derate) and setup (50 ps) do not scale, so a
