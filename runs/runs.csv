@@ -16,3 +16,4 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 015,2026-12-21,a7ce99a,final,1.066,17.4,0.0,9.4,0,0,8686.4,35858,"938 MHz grade: release 2.0's layout at 1.066 ns fails 2402 endpoints (-156.6 ps); trials 0 to 3 (synthesis effort, read table region); trial 3 +17.4 ps in the flow, +24.5 ps setup and +7.6 ps hold at FF at sign-off"
 016,2026-12-21,cd582a3,final,1.066,28.8,0.0,10.8,0,0,8752.9,35858,"drop study at 938 MHz: 1.41%/1.32% on release 2.0's grid; six grids; committed grid (M5 pitch 5.4 core and 2.16 over macros, M6 0.544 core) 0.93% VDD, 0.95% VSS at sign-off"
 017,2026-12-21,247596e,signoff,1.066,28.3,0.0,10.7,0,0,8752.9,35858,"make signoff of four configurations from a clean checkout, two streams, 109 min: tld_fast SIGNOFF PASS with --record (29 passed, faults 17/17), drop 0.93%/0.95%, 132.1 mW; tld, tld_eco, tld_compact SIGNOFF PASS, releases 1.0, 1.1, 2.0 bit for bit"
+018,2026-12-21,357a67e,release,1.066,28.3,0.0,10.7,0,0,8752.9,35858,"release 3.0: signoff run --release of tld_fast on the run 017 build, SIGNOFF PASS, 30 passed, record 20/20, faults 17/17, nothing open"
