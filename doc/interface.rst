@@ -363,11 +363,50 @@ Scan ports are in the RTL and are joined to the chains after synthesis.
 one clock only. Clock gates pass the clock while ``scan_en`` is high. In the
 RTL ``scan_out`` is 0.
 
+Clock gating
+------------
+
+Revision 1.2 clocks the memories and the line state only in the cycles that
+can change them. Every gate is a ``tld_clock_gate`` (the kit's integrated
+clock gate) with ``scan_en`` on its test enable, so every gate is open while
+``scan_en`` is high. No register or memory is added or removed, and nothing
+changes at the ports: revision 1.2 gives the same values at every port in
+every cycle as revision 1.1.
+
+======================  =====  ==========================  =====================================================
+gate                    count  clocks                      enable
+======================  =====  ==========================  =====================================================
+``u_macro_gate``        8      a context's two buffer      the pair's ``ce_in`` (a read from the aligner, or a
+                               macros                      write of the beat or of the write buffer)
+``u_bank_gate``         8      one shadow bank             the bank's ``ce_in`` (the sweep, a record's read, a
+                                                           buffered write-back or a changed word)
+``u_line_gate``         8      a context's ``line_valid``  reset, a beat for the context in the R register or
+                               and ``line_error`` (512     held back by a busy port, a full write buffer, or
+                               flops)                      any slot or ring clear of the context
+``u_buffer_gate``       8      a context's write buffer    a load of the write buffer (as in revision 1.0)
+``u_beat_gate``         1      the prefetcher's beat data  as in revision 1.0
+``u_out_gate``          1      the decoder's output lanes  as in revision 1.0
+======================  =====  ==========================  =====================================================
+
+The line-state enable is wider than the updates it covers, since a beat or a
+full buffer does not always write a line in that cycle. It is never
+narrower: every set, every clear and reset opens the gate. Its terms all come
+from registers.
+
+A macro whose gate is closed sees no clock edge, so its read data holds the
+last word it read. In revision 1.1 the macro was clocked with ``ce_in`` low
+and its model gave an unknown read. No register loads a macro's read data
+except in the cycle after that macro's ``ce_in`` was high. The aligner takes
+a buffer pair's line only in the cycle after it read the pair, and a shadow
+bank's word is compared only in the cycle after the record read it. So the
+held word is never used.
+
 Revisions
 ---------
 
-The ``ID`` register tells the revisions apart. Ports, pins, latencies and
-throughput are the same in both.
+The ``ID`` register tells revisions 1.0 and 1.1 apart. Revision 1.2 keeps
+1.1's ``ID``, because software sees no difference. Ports, pins, latencies and
+throughput are the same in all three.
 
 ========  ==========  ========================================================
 revision  ``ID``      change
@@ -375,4 +414,6 @@ revision  ``ID``      change
 1.0       0x544C4401  first release
 1.1       0x544C4402  ``OUTPUT_STALLS`` at 0x02C, built as a change to the
                       1.0 layout
+1.2       0x544C4402  clock gates for the buffer macros, the shadow banks
+                      and the line state (see Clock gating)
 ========  ==========  ========================================================
