@@ -27,22 +27,37 @@ include model/model.mk
 include eco/eco.mk
 include flow/compact.mk
 include flow/fast.mk
+include flow/gated.mk
+include checks/gate_function.mk
 include checks/drop_share.mk
+include checks/clock_gates.mk
 include flow/timing_study.mk
 
-.PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout ci-fast-layout cases-check
+.PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout \
+  cases-check
 
-# CI: function, and the flows of release 1.0, the compact derivative and
-# the 938 MHz grade through placement, each with its equivalence proof,
-# early sign-off and the project's own checks, side by side
+# CI: function, and the flows of release 1.0, the compact derivative, the
+# 938 MHz grade and revision 1.2 through placement, each with its
+# equivalence proof, early sign-off and the project's own checks, side by
+# side
 ci: tools-check
 	@start=$$(date +%s); \
-	$(MAKE) -O -j 4 ci-function ci-release-layout ci-compact-layout ci-fast-layout || exit 1; \
+	$(MAKE) -O -j 5 ci-function ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout || exit 1; \
 	echo "ci: every step passed in $$(( $$(date +%s) - start )) s"
 
 ci-release-layout: place equiv ci-early ci-checks xcheck
 ci-compact-layout: compact-place compact-equiv-placed compact-early compact-ci-checks
 ci-fast-layout: fast-place fast-equiv-placed fast-early fast-ci-checks
+ci-gated-layout: gated-place gated-equiv-placed gated-early gated-ci-checks gated-function
+
+# Revision 1.2's function: the locked bench through sign-off, then the
+# gating assertions on both revisions, the port comparison with its fault
+# and the four-state workload run of revision 1.1
+.PHONY: gated-function
+gated-function: gated-design
+	@mkdir -p build/signoff
+	$(SIGNOFF) run $(GATED_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_gated
+	$(MAKE) gate-assertions port-compare port-compare-fault xcheck-workload-r11
 
 # Release 1.0 and revision 1.1 side by side
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -96,12 +111,12 @@ readme-picture: $(LAYOUT_PICTURE)
 # whole run of each configuration. SIGNOFF_STREAMS configurations go side
 # by side, each from its build to its sign-off run.
 SIGNOFF_STREAMS ?= 2
-SIGNOFF_RUNS := signoff-tld signoff-tld_eco signoff-tld_compact signoff-tld_fast
+SIGNOFF_RUNS := signoff-tld signoff-tld_eco signoff-tld_compact signoff-tld_fast signoff-tld_gated
 .PHONY: signoff $(SIGNOFF_RUNS) own-checks handoff-checks released-check
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) -O -j $(SIGNOFF_STREAMS) $(SIGNOFF_RUNS) released-check || exit 1; \
-	echo "signoff: four configurations in $$(( ($$(date +%s) - start) / 60 )) min"
+	echo "signoff: five configurations in $$(( ($$(date +%s) - start) / 60 )) min"
 
 signoff-tld: final handoff own-checks
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -115,9 +130,13 @@ signoff-tld_compact: compact-handoff compact-own-checks compact-equiv compact-ch
 signoff-tld_fast: fast-handoff fast-own-checks fast-equiv fast-check-drop
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(FAST_SIGNOFF_FLAGS)
 
-# Releases 1.0, 1.1 and 2.0 still come out as released: their final DEFs
-# and netlists equal those of run 010 (1.0, 1.1) and run 013 (2.0).
-released-check: final eco-final compact-final
+signoff-tld_gated: gated-handoff gated-own-checks gated-equiv gated-check-drop gated-function
+	$(SIGNOFF) run $(GATED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(GATED_SIGNOFF_FLAGS)
+
+# Releases 1.0 to 3.0 still come out as released: their final DEFs and
+# netlists equal those of run 010 (1.0, 1.1), run 013 (2.0) and run 017
+# (3.0).
+released-check: final eco-final compact-final fast-final
 	sha256sum -c runs/released.sha256
 
 # The views are built by the flow, then checked against the layout.

@@ -29,3 +29,17 @@ fast-check-drop: fast-drop-run
 
 fast-drop-share:
 	checks/drop_share.py $(FAST_DROP)
+
+# Release 4.0
+GATED_DROP := build/signoff/drop_gated
+.PHONY: gated-drop-run gated-check-drop gated-drop-share
+
+gated-drop-run: gated-final
+	@mkdir -p build/signoff
+	$(SIGNOFF) run $(GATED_CONFIG) --only ir -j $(SIGNOFF_JOBS) --out $(GATED_DROP)
+
+gated-check-drop: gated-drop-run
+	$(MAKE) gated-drop-share
+
+gated-drop-share:
+	checks/drop_share.py $(GATED_DROP)

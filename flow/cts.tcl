@@ -9,6 +9,7 @@ set stage_dir [file join $build_dir cts]
 file mkdir $stage_dir
 
 read_db [file join $build_dir place tld_placed.odb]
+layout_options
 read_sdc $func_sdc
 source $rc_script
 
@@ -36,6 +37,54 @@ foreach inst [$block getInsts] {
   }
   lappend macro_clock_pins [list $pin [$net getName]]
   $pin disconnect
+}
+
+# Gated macro clocks
+# Where a macro's clock comes through a clock gate (revision 1.2), the
+# gate's own clock pin comes off too, so that the tree builder sees neither
+# the gate nor the macro. Each gate is hung on the register tree after the
+# trees are built. The settings name the gates that become LVT before the
+# trees are built (all of revision 1.2's, the line-state gates included).
+set lvt_clock_gates {}
+source $settings_file
+set gated_macros {}
+set gate_clock_source {}
+set plain_clock_pins {}
+foreach entry $macro_clock_pins {
+  lassign $entry pin source
+  set driver ""
+  foreach iterm [[$block findNet $source] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    set gate_pin [$driver findITerm CLK]
+    if {[$gate_pin getNet] ne "NULL"} {
+      dict set gate_clock_source [$driver getName] [[$gate_pin getNet] getName]
+      $gate_pin disconnect
+    }
+    dict lappend gated_macros [$driver getName] $pin
+  } else {
+    lappend plain_clock_pins $entry
+  }
+}
+set macro_clock_pins $plain_clock_pins
+
+set lvt_gate_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG*_ASAP7_75t_R $master]} continue
+  foreach pattern $lvt_clock_gates {
+    if {[string match $pattern [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+      incr lvt_gate_count
+      break
+    }
+  }
+}
+if {[llength $lvt_clock_gates] > 0} {
+  puts "cts: $lvt_gate_count clock gates made LVT, [dict size $gated_macros] of them gate macros"
 }
 
 # Trees
@@ -128,6 +177,115 @@ foreach entry $macro_clock_pins {
   incr index
 }
 puts "cts: $index macro clock pins hung on the register tree"
+
+# Gate stages
+# Each gate goes beside the clock pins that it drives, with a buffer at
+# each macro pin, since a pair's two pins load an ICGx1 beyond its limit.
+# The stage takes about 70 ps at SS, more than the leaf buffer that it
+# stands for, so its clock pin is hung on the leaf's own input net or a net
+# one or two buffers further up, whichever brings the macro pins closest to
+# the mean arrival of the leaf's registers.
+proc leaf_register_arrival {leaf} {
+  set sum 0.0
+  set count 0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set sum [expr {$sum + [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
+proc macro_pin_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+
+set stage_index 0
+if {[dict size $gated_macros] > 0} {
+  read_tree_constraints
+}
+dict for {gate_name pins} $gated_macros {
+  set gate [$block findInst $gate_name]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set x_sum 0
+  set y_sum 0
+  foreach pin $pins {
+    lassign [clock_pin_location $pin] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set gate_x [expr {$x_sum / [llength $pins]}]
+  set gate_y [expr {$y_sum / [llength $pins]}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  foreach pin $pins {
+    $pin connect $gated_net
+    lassign [clock_pin_location $pin] x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list [[$pin getInst] getName]/clk] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkgate_$stage_index -net_name clkgate_net_$stage_index
+    incr stage_index
+  }
+
+  set source [dict get $gate_clock_source $gate_name]
+  if {![dict exists $leaves_of $source]} {
+    dict set leaves_of $source [leaf_buffers $source]
+  }
+  set nearest ""
+  set best 0
+  foreach leaf [dict get $leaves_of $source] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer on $source for $gate_name"
+  }
+  set candidates {}
+  set net [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    lappend candidates $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+
+  estimate_parasitics -placement
+  set target [leaf_register_arrival $nearest]
+  set chosen ""
+  set chosen_gap 0
+  set gate_pin [$gate findITerm CLK]
+  foreach net $candidates {
+    $gate_pin connect $net
+    estimate_parasitics -placement
+    set gap [expr {[macro_pin_arrival $pins] - $target}]
+    $gate_pin disconnect
+    if {$chosen eq "" || abs($gap) < abs($chosen_gap)} {
+      set chosen $net
+      set chosen_gap $gap
+    }
+  }
+  $gate_pin connect $chosen
+  puts [format "cts: gate %s on %s, macro pins %+.1f ps from the registers of %s" \
+    $gate_name [$chosen getName] $chosen_gap [$nearest getName]]
+}
+if {[dict size $gated_macros] > 0} {
+  puts "cts: [dict size $gated_macros] macro gates hung on the register tree, $stage_index stage buffers"
+}
 
 read_tree_constraints
 estimate_parasitics -placement

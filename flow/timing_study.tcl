@@ -69,6 +69,7 @@ set path_rules {
   {write fan-out}       {u_prefetch.beat_*}           {g_buffer*.u_macro}                    {}
   {beat bypass}         {u_prefetch.beat_*}           {u_aligner.queue* u_aligner.preload*}  {}
   {read ID match}       {m_axi_rid*}                  {u_prefetch.*}                         {}
+  {clock-gate enable}   {*}                           {*_gate.u_cell}                        {}
   {fetch select}        {u_aligner.fetch_slot*}       {*}                                    {}
   {cfg_clk paths}       {*}                           {*}                                    {cfg_clk}
   {port paths}          {*}                           {*}                                    {port}
