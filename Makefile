@@ -29,6 +29,7 @@ include flow/compact.mk
 include flow/fast.mk
 include flow/gated.mk
 include checks/gate_function.mk
+include tools/equiv_revisions.mk
 include checks/drop_share.mk
 include checks/clock_gates.mk
 include flow/timing_study.mk
@@ -130,7 +131,7 @@ signoff-tld_compact: compact-handoff compact-own-checks compact-equiv compact-ch
 signoff-tld_fast: fast-handoff fast-own-checks fast-equiv fast-check-drop
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(FAST_SIGNOFF_FLAGS)
 
-signoff-tld_gated: gated-handoff gated-own-checks gated-equiv gated-check-drop gated-function
+signoff-tld_gated: gated-handoff gated-own-checks gated-equiv gated-equiv-rtl gated-check-drop gated-function
 	$(SIGNOFF) run $(GATED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(GATED_SIGNOFF_FLAGS)
 
 # Releases 1.0 to 3.0 still come out as released: their final DEFs and

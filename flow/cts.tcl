@@ -9,7 +9,6 @@ set stage_dir [file join $build_dir cts]
 file mkdir $stage_dir
 
 read_db [file join $build_dir place tld_placed.odb]
-layout_options
 read_sdc $func_sdc
 source $rc_script
 
@@ -285,6 +284,69 @@ dict for {gate_name pins} $gated_macros {
 }
 if {[dict size $gated_macros] > 0} {
   puts "cts: [dict size $gated_macros] macro gates hung on the register tree, $stage_index stage buffers"
+}
+
+# Late groups
+# A build's settings may name registers that capture from ports and should
+# be clocked a little after the registers' mean arrival, from which the port
+# budgets count (late_registers: pattern and ps after the mean). The group's
+# registers on each leaf net that comes earlier get a buffer of their own,
+# of the drive and threshold that brings them closest to that time.
+set late_registers {}
+source $settings_file
+proc pins_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+set late_index 0
+foreach {pattern after_mean} $late_registers {
+  read_tree_constraints
+  estimate_parasitics -placement
+  set clock_pins {}
+  set by_net {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    lappend clock_pins "[$inst getName]/CLK"
+    if {[string match $pattern [$inst getName]]} {
+      dict lappend by_net [[$pin getNet] getName] "[$inst getName]/CLK"
+    }
+  }
+  set target [expr {[pins_arrival $clock_pins] + $after_mean}]
+  dict for {net pins} $by_net {
+    set gap [expr {$target - [pins_arrival $pins]}]
+    if {$gap < 3.0} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -buffer_name clklate_$late_index \
+      -net_name clklate_net_$late_index
+    set register [$block findInst [lindex [split [lindex $pins 0] /] 0]]
+    foreach iterm [[[$register findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set chosen ""
+    foreach master {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL
+        BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set left [expr {abs($target - [pins_arrival $pins])}]
+      if {$chosen eq "" || $left < $chosen_left} {
+        set chosen $master
+        set chosen_left $left
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $chosen]
+    estimate_parasitics -placement
+    puts [format "cts: %d of %s on %s %.1f ps before %.1f ps, %+.1f ps from it behind %s" \
+      [llength $pins] $pattern $net $gap $target [expr {[pins_arrival $pins] - $target}] $chosen]
+    incr late_index
+  }
 }
 
 read_tree_constraints

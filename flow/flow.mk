@@ -25,9 +25,6 @@ SETUP := $(PROJECT_DIR)/flow/setup.tcl
 # Floorplan settings: outline, macro arrangement, pins and grid offsets
 FLOW_SETTINGS ?= $(PROJECT_DIR)/flow/settings/release.tcl
 export FLOW_SETTINGS
-# Repair options of the layout tool: a file in tools/, or none
-LAYOUT_OPTIONS ?=
-export LAYOUT_OPTIONS
 
 STAMP_DIR := $(BUILD_DIR)/stamps
 SYNTH_NETLIST := $(BUILD_DIR)/synth/tld_synth.v
@@ -97,16 +94,15 @@ $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	  $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl pdn.tcl scan.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/place.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS) $(LAYOUT_OPTIONS) \
+	$(call stamp,$(FLOORPLAN_DB) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS) \
 	  $(addprefix $(PROJECT_DIR)/flow/,place.tcl scan.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/cts.sha: $(PLACED_DB) FORCE
-	$(call stamp,$(PLACED_DB) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS) $(LAYOUT_OPTIONS) \
+	$(call stamp,$(PLACED_DB) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS) \
 	  $(addprefix $(PROJECT_DIR)/flow/,cts.tcl stage.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/route.sha: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SETUP) $(SDC_FILES) $(LAYOUT_OPTIONS) \
-	  $(addprefix $(PROJECT_DIR)/flow/,route.tcl stage.tcl),$(TOOL_VERSIONS))
+	$(call stamp,$(CTS_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,route.tcl stage.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/final.sha: $(ROUTED_DB) FORCE
 	$(call stamp,$(ROUTED_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,finish.tcl stage.tcl),$(TOOL_VERSIONS))

@@ -42,7 +42,6 @@ GATED_FINAL_GDS := $(GATED_FLOW)/final/tld_final.gds
 GATED_RTL = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("$(GATED_DESIGN)"))["files"]))' 2>/dev/null))
 GATED_VARS = BUILD_DIR=$(GATED_FLOW) RTL_FILES="$(GATED_RTL)" FLOW_SETTINGS=$(GATED_SETTINGS) FUNC_SDC=$(FAST_SDC) \
-  LAYOUT_OPTIONS=$(PROJECT_DIR)/tools/layout_gated.tcl \
   SYNTH_EFFORT=high
 GATED_FLOW_MAKE = $(MAKE) -f $(PROJECT_DIR)/flow/flow.mk $(GATED_VARS)
 

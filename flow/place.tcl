@@ -14,7 +14,6 @@ proc save_stage {name} {
 }
 
 read_db [file join $build_dir floorplan tld_floorplan.odb]
-layout_options
 read_sdc $func_sdc
 source $rc_script
 

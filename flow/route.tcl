@@ -9,7 +9,6 @@ set stage_dir [file join $build_dir route]
 file mkdir $stage_dir
 
 read_db [file join $build_dir cts tld_cts.odb]
-layout_options
 read_tree_constraints
 source $rc_script
 set_wire_rc -clock -layer M5

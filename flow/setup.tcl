@@ -105,11 +105,3 @@ if {[llength $timing_corners] == 0} {
     }
   }
 }
-
-# Repair options of the layout tool for a build that names a file of them
-# in tools/ (LAYOUT_OPTIONS); read after each stage's database
-proc layout_options {} {
-  if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
-    uplevel #0 [list source $::env(LAYOUT_OPTIONS)]
-  }
-}

@@ -89,3 +89,13 @@ set placement_regions {
 # which the fetch select path to the gate's enable loses (Tile-list decoder
 # plan, Macro clock gating).
 set lvt_clock_gates {*u_macro_gate.* *u_bank_gate.* *u_line_gate.*}
+
+# Late groups
+# The read ID match runs from m_axi_rid to the read table's order registers,
+# whose budget counts from the registers' mean clock arrival. Those
+# registers sit on five leaf nets that the tree builder placed up to 40 ps
+# apart, and on the first layout those on the early leaves missed by up to
+# 3 ps while those clocked 30 ps after the mean met. Their own outputs have
+# over 380 ps of slack, so they are clocked 20 ps after the mean, within
+# the 30 ps that sign-off allows registers on port paths (run 020).
+set late_registers {u_prefetch.entry_order* 20}
