@@ -428,3 +428,70 @@ plan was fixed before the grade was built.
      - The plan and ``constraints/tld_fast_func.sdc`` give chain 15's pins
        1,066 ps and the other scan pins 533 ps.
      - Sign-off ``sdc`` of the grade.
+
+Macro clock gating (release 4.0)
+--------------------------------
+
+The plan of revision 1.2 (the grade with each buffer pair, shadow bank and
+context's line state behind a clock gate) was reviewed by working cases
+through it with the requirements, the whole plan and the kit's Liberty: a
+beat write, a line read, a state write and its compare, a tile switch, the
+sweep, a clear, a poisoned line, a full write buffer, a reset of ``clk``
+alone in mid-traffic, and shift. The power arithmetic (60.6 mW of macro
+clock pins, 4.9 mW once gated, about 71 mW in all) was recomputed and
+holds, and the drop can only fall. Three faults were shown, and the plan was
+fixed before the level was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - A pair's two clock pins put 50 fF on an ICGx1, over its 46 fF limit,
+       with an output slew far over the 60 ps that sign-off allows at a
+       clock pin. A buffer after the gate makes a stage of about 100 ps at
+       SS (76 ps in LVT). With the macro pins balanced to the registers the
+       gate's clock pin comes that much earlier, so the fetch select path,
+       +99.4 ps at the macros' ``ce_in`` in release 3.0, would end at about
+       -11 ps at an RVT gate. Skewing the macro pins only moves the loss to
+       the line read, and widening the enable costs about 4.7 mW.
+     - high
+     - Each gate is an LVT stage beside the pins that it drives (the ICG,
+       and a BUFx6f at each macro pin), hung on the register tree where the
+       macro pins meet their registers' mean arrival. The line-state gates
+       take their enables from registers. A clock-gate enable group is read
+       on the first layout with clock trees.
+     - The timing study by group on the first layout with trees (run 020),
+       and sign-off ``timing``, ``clocks`` and ``electrical`` of
+       ``tld_gated``.
+   * - G2
+     - A gate that synthesis infers ties its test enable off, since the flow
+       adds no scan connections to it. In shift its enable comes from flops
+       that hold shifted data, so those flops hold and the chain breaks. The
+       equivalence proof runs with ``scan_en`` at 0 and does not see it.
+     - medium
+     - No inferred gates: every gate is a ``tld_clock_gate`` in the patch,
+       and ``checks/clock_gates.py`` fails on any clock gate whose test
+       enable is not ``scan_en`` in the synthesized, placed or final
+       netlist.
+     - The scan shift simulation through every chain of ``tld_gated``, and
+       the gate check with its fault ``clock_gate_test_enable``.
+   * - G3
+     - The macro model gives an unknown read after a cycle with ``ce_in``
+       low, and the bench runs in two states. A register that loaded it
+       unseen would get 0 on revision 1.1 and the last word read on
+       revision 1.2, and only a case that carries it to a port would show
+       it.
+     - low
+     - Assertions bound to both revisions check that every register that
+       loads a macro's read data does so only in the cycle after that
+       macro's ``ce_in`` was high, with every case, and revision 1.1 runs
+       the sustained workload in four states with them.
+     - ``make gate-assertions``, ``make xcheck-workload-r11`` and the port
+       comparison of revision 1.2 against revision 1.1 (``make
+       port-compare``).

@@ -694,3 +694,142 @@ checks and the proof of its placed netlist beside the other builds. ``make
 signoff`` builds and signs off all four configurations from a clean
 checkout, and checks that releases 1.0, 1.1 and 2.0 still come out bit for
 bit.
+
+Macro clock gating (release 4.0)
+--------------------------------
+
+Release 3.0 draws 132.1 mW at TT on the sustained workload, and 60.6 mW of
+it clocks the 24 macros in every cycle, although the workload accesses 1.95
+of them a cycle (run 019). The kit's Liberty charges 1.345 pJ on each clock
+edge of a macro whatever ``ce_in`` is. Revision 1.2 gates each buffer pair
+by its ``ce_in``, each shadow bank by its enable and each context's line
+state (``line_valid`` and ``line_error``, 512 flops) by the cycles that can
+update it. It keeps every register and macro of revision 1.1 and changes
+only the clocks that reach them, so software, the bench and the ports see
+revision 1.1 (``ID`` stays 0x544C4402). Release 4.0 is revision 1.2 laid out
+at 938 MHz with release 3.0's constraints, outline, pins, grid and placement
+region, and it replaces release 3.0 for the chips that use the grade.
+
+Names
+~~~~~
+
+=========================  ===================================================
+item                       name
+=========================  ===================================================
+level, sign-off            ``tld_gated``, ``signoff/tld_gated.toml`` with the
+                           locked ``signoff/tld_gated.limits.toml``
+RTL                        ``gated/rtl.patch`` on revision 1.1's source, in
+                           ``build/gated/src``
+design file                ``build/gated/design.json`` (``gated/design_json.py``:
+                           the grade's, with revision 1.2's source)
+settings, build, views     ``flow/settings/gated.tcl``, ``build/gated/flow``,
+                           ``build/gated/handoff``
+pin table                  ``doc/integration_pins_gated.rst``
+=========================  ===================================================
+
+Power budget
+~~~~~~~~~~~~
+
+Sign-off adds the specification's 2.35 mW (``fakeram_256x64``) and 1.41 mW
+(``fakeram7_256x34``) to every macro, so 48.9 mW cannot move. The rest of
+the macros' power is their clock pins, and it scales with the share of
+cycles in which each gate opens.
+
+==============================  ===========  =====================
+part (mW, TT)                   release 3.0  revision 1.2 estimate
+==============================  ===========  =====================
+macros, specification figure    48.9         48.9
+macros, clock pins              60.6         4.9
+macros, leakage and other pins  3.3          3.3
+flip-flops                      10.7         6.3
+clock buffers                   4.6          2.6 to 2.8
+other cells                     4.0          4.0
+total                           132.1        70.0 to 70.2
+==============================  ===========  =====================
+
+The estimate (run 019) takes each macro's ``ce_in`` duty from sign-off's
+workload activity (5.9 to 7.4% for a buffer macro, 10.6 to 11.5% for a
+bank) and each context's line-gate duty from a run of the workload on
+revision 1.1 (4.0 to 5.0%). The goal of 75 mW needs both kinds of gate. An
+enable that is widened for timing costs power: clocking the active
+context's pair in every cycle would add about 4.7 mW.
+
+Gates
+~~~~~
+
+Every gate is a ``tld_clock_gate``, the kit's ICG with ``scan_en`` on its
+test enable, so shift opens every gate and the chains and macros see the
+clock as in release 3.0. No gate is inferred by synthesis, since an
+inferred gate's test enable is tied off and the chains behind it would
+hold in shift. The interface specification, section Clock gating, lists
+the gates and their enables.
+
+The line-state enable is wider than its updates: reset, a beat for the
+context in the R register or held back by a busy port, a full write buffer,
+or any clear of the context. Every term comes from a register, so the gate
+stays off the fetch select path, which ends at the pair gates.
+
+Gate stages
+~~~~~~~~~~~
+
+A pair's two clock pins load an ICGx1 with 50 fF, over its 46 fF limit, so
+each macro gate is a clock stage: an LVT ICG placed between the pins that it
+drives and a BUFx6f at each macro pin, as release 3.0 has at every macro.
+At SS the stage takes 70 to 110 ps, depending on the slew that reaches the
+gate, against about 50 ps for release 3.0's single buffer. The clock tree
+stage (``flow/cts.tcl``) takes the macros and their gates off the clock
+before the tree is built, as it takes the macros off in release 3.0. It
+then places each gate beside its macro pins and hangs it on the nearest
+leaf buffer's input net or on the net one or two buffers above, whichever
+brings the macro pins closest to the mean arrival of that leaf's
+registers. On the first layout the pins came within -9 to +16 ps of their
+registers. The gate's own clock pin then comes that stage's delay earlier,
+which the fetch select path to the gate's enable loses. The line-state
+gates are LVT ICGs with a subtree that the tree builder makes for their 512
+flops.
+
+The read ID match (``m_axi_rid`` to the read table's order registers) was
+again the path with the least margin. Its budget counts from the
+registers' mean clock arrival, and the tree builder put the 64 order
+registers on five leaf nets up to 40 ps apart. The settings therefore clock
+them 20 ps after the mean (``late_registers``) with a buffer on each early
+leaf net. Their outputs have over 380 ps of slack.
+
+Proof of function
+~~~~~~~~~~~~~~~~~
+
+Three checks show that the function is unchanged:
+
+1. The locked bench and every case on revision 1.2 with the grade's design
+   file, and assertions bound to both revisions (``checks/gate_assertions.sv``)
+   run on revisions 1.1 and 1.2 with every case: no update of the registers
+   or macros behind a gate is due while the gate is closed, the line state
+   follows its sets, clears and reset, every macro's clock pin rises in a
+   cycle with its ``ce_in`` high, and every register that loads a macro's
+   read data does so only in the cycle after that macro's ``ce_in`` was
+   high. A four-state run of the sustained workload on revision 1.1 backs
+   the last (``make gate-assertions`` and ``make xcheck-workload-r11``).
+2. Every case compared at every port on every edge against revision 1.1 by
+   a trace of the project's own (``make port-compare``). It was seen to fail
+   on a patch that leaves reset out of a line gate's enable (``make
+   port-compare-fault``).
+3. The equivalence checker on revision 1.2's RTL against revision 1.1's
+   with clock gates read as enables (``make gated-equiv-rtl``). What it does
+   not prove, and the options that let something off, are given in
+   ``tools/README.rst``.
+
+The netlists of the level are proved against revision 1.2's RTL as every
+build's are, and ``checks/clock_gates.py`` fails on any clock gate in the
+synthesized, placed or final netlist whose test enable is not ``scan_en``.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make gated-final`` builds the level, ``make gated-handoff`` its views, and
+``make gated-own-checks``, ``gated-equiv``, ``gated-equiv-rtl``,
+``gated-check-drop`` and ``gated-function`` its own checks, proofs and drop
+shares. CI places it and runs ``--early``, its placed-layout checks, the
+proof of its placed netlist and the function checks beside the other
+builds. ``make signoff`` builds and signs off all five configurations from
+a clean checkout, and checks that releases 1.0 to 3.0 still come out bit
+for bit.
