@@ -77,7 +77,9 @@ export REVISION_MACRO_CLOCK_SCRIPT
 
 # Jobs
 # eqcheck refuses paths through a symbolic link and inputs in its working
-# folder, so it runs in the real folder above the job's.
+# folder, so it runs in the real folder above the job's, found by the
+# shell: make expands the whole recipe before its first line makes the
+# folder, so a make function would find nothing on a clean checkout.
 # $(1): job name, $(2): golden, $(3): candidate, $(4): clock_gates
 define revision_job
 	sed -e 's|@TOP@|$(REVISION_TOP)|g' -e 's|@GOLDEN@|$(REVISION_JOB_DIR)/$(2)|g' -e 's|@CANDIDATE@|$(REVISION_JOB_DIR)/$(3)|g' \
@@ -86,7 +88,7 @@ define revision_job
 	  -e 's|@REPORT@|$(REVISION_JOB_DIR)/$(1).json|g' -e 's|@LOG@|$(REVISION_JOB_DIR)/$(1).log|g' \
 	  $(REVISION_PROJECT_DIR)/tools/equiv_revisions.yaml.in > $(REVISION_DIR)/$(1).yaml
 	@rm -f $(REVISION_DIR)/$(1).json $(REVISION_DIR)/$(1).log
-	@cd $(realpath $(dir $(REVISION_DIR))) && start=$$(date +%s); \
+	@cd "$$(cd $(dir $(REVISION_DIR)) && pwd -P)" && start=$$(date +%s); \
 	  $(EQUIV_TOOL) --config $(REVISION_JOB_DIR)/$(1).yaml > $(REVISION_JOB_DIR)/$(1).out 2>&1; status=$$?; \
 	  grep -h -e 'Verdict' -e 'Found difference for' -e 'points that differ' $(REVISION_JOB_DIR)/$(1).out | sed 's/^.*\] //'; \
 	  echo "$(1): eqcheck exit $$status after $$(( $$(date +%s) - start )) s, log in $(REVISION_DIR)/$(1).out"; \
