@@ -76,3 +76,21 @@ $(CORNER_INTEGRATION): handoff-integration-%: handoff-integration-top
 	  status=$$?; grep -E '^(FAIL|$*):' $(INTEGRATION_DIR)/top_$*.log; \
 	  if [ $$status -ne 0 ]; then grep -q '^FAIL:' $(INTEGRATION_DIR)/top_$*.log \
 	  || { tail -5 $(INTEGRATION_DIR)/top_$*.log; echo "FAIL: the top session of $* stopped"; }; exit 1; fi
+
+# Study: the worst path through one port, stage by stage, in the session of
+# the block's timing check (flow/port_path.tcl).
+#   make handoff-port-path PATH_PORT=tile_cmd_ready PATH_CHECK=setup PATH_CORNER=SS
+PATH_PORT ?= tile_cmd_ready
+PATH_CHECK ?= setup
+PATH_CORNER ?= SS
+PORT_PATH_DIR := $(HANDOFF_CHECK_DIR)/port_path
+.PHONY: handoff-port-path
+handoff-port-path:
+	@mkdir -p $(PORT_PATH_DIR)
+	cd $(PROJECT_DIR) && env CHECK_CORNER=$(PATH_CORNER) CHECK_DEF=$(HANDOFF_BLOCK_DEF) \
+	  CHECK_SPEF=$(BUILD_DIR)/views/tld_$(PATH_CORNER).spef CHECK_SDC=$(HANDOFF_MODEL_SDC) \
+	  FLOW_BUILD=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PATH_PORT='$(PATH_PORT)' PATH_CHECK=$(PATH_CHECK) \
+	  PATH_OUT='$(PORT_PATH_DIR)/$(PATH_PORT)_$(PATH_CHECK)_$(PATH_CORNER).txt' \
+	  $(LAYOUT_TOOL) -no_init -exit flow/port_path.tcl > $(PORT_PATH_DIR)/port_path.log 2>&1 \
+	  || { tail -5 $(PORT_PATH_DIR)/port_path.log; echo "FAIL: the path session stopped"; exit 1; }
+	@cat '$(PORT_PATH_DIR)/$(PATH_PORT)_$(PATH_CHECK)_$(PATH_CORNER).txt'
