@@ -94,3 +94,16 @@ handoff-port-path:
 	  $(LAYOUT_TOOL) -no_init -exit flow/port_path.tcl > $(PORT_PATH_DIR)/port_path.log 2>&1 \
 	  || { tail -5 $(PORT_PATH_DIR)/port_path.log; echo "FAIL: the path session stopped"; exit 1; }
 	@cat '$(PORT_PATH_DIR)/$(PATH_PORT)_$(PATH_CHECK)_$(PATH_CORNER).txt'
+
+# Study: clock arrival at each macro's clock pin (flow/macro_clock.tcl).
+#   make handoff-macro-clock PATH_CORNER=SS
+.PHONY: handoff-macro-clock
+handoff-macro-clock:
+	@mkdir -p $(PORT_PATH_DIR)
+	cd $(PROJECT_DIR) && env CHECK_CORNER=$(PATH_CORNER) CHECK_DEF=$(HANDOFF_BLOCK_DEF) \
+	  CHECK_SPEF=$(BUILD_DIR)/views/tld_$(PATH_CORNER).spef CHECK_SDC=$(HANDOFF_MODEL_SDC) \
+	  FLOW_BUILD=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_CLOCK_OUT='$(PORT_PATH_DIR)/macro_clock_$(PATH_CORNER).txt' \
+	  $(LAYOUT_TOOL) -no_init -exit flow/macro_clock.tcl > $(PORT_PATH_DIR)/macro_clock.log 2>&1 \
+	  || { tail -5 $(PORT_PATH_DIR)/macro_clock.log; echo "FAIL: the macro clock session stopped"; exit 1; }
+	@grep '^kind' '$(PORT_PATH_DIR)/macro_clock_$(PATH_CORNER).txt'

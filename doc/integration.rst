@@ -435,6 +435,14 @@ scan                    hold at FF    clk       -77.5 ps    -94.2 ps    0       
 A chip that was timed with the 2.0 models must be timed again with the 3.0
 models at the new clocks. Single ports moved by up to 190 ps in setup at SS,
 most of it the shift. Of the interfaces' worst ports, the tile commands'
-lost the most beyond the shift (60 ps, ``tile_cmd_tile[5]``). We did not
-trace its path against release 2.0's. Sign-off's slack check, which counts
-the budgets from the registers' mean arrival, passes on every port.
+lost the most beyond the shift: 60 ps, at ``tile_cmd_ready``. (An earlier
+text of these notes named ``tile_cmd_tile[5]`` here, which is the port with
+the largest single loss, 78 ps beyond the shift, but it keeps 504 ps of
+slack.) Traced stage by stage (``make handoff-port-path``, section Release
+4.0), ``tile_cmd_ready`` comes from ``u_csr.reset`` in both releases. In
+release 2.0 the register drove three loads and the port through an AND3, an
+inverter, a NOR2 and a BUFx3 (250 ps from the register's output to the
+pin). In release 3.0 the path takes the fifth level of the register's
+inverter tree, then an OR3 and an INVx1 (352 ps); a faster SLVT register
+(64 against 110 ps) gives back 46 ps of it. Sign-off's slack check, which
+counts the budgets from the registers' mean arrival, passes on every port.
