@@ -71,3 +71,21 @@ tld_fast,setup_slack_ns,0.028283
 tld_fast,synth_cells,48751
 tld_fast,timed_endpoints,55573
 tld_fast,wire_length_um,594688
+tld_gated,bench_branch_request_cycles,5
+tld_gated,bench_indices_per_cycle,3.41
+tld_gated,bench_line_bound_records_per_cycle,0.77
+tld_gated,bench_slow_indices_per_cycle,2.06
+tld_gated,bench_target_record_cycles,5
+tld_gated,bench_tile_switch_cycles,0
+tld_gated,cell_area_um2,8791.46
+tld_gated,core_area_um2,34226.6
+tld_gated,die_area_um2,35857.5
+tld_gated,excepted_endpoints,0
+tld_gated,exceptions,1
+tld_gated,hold_slack_ns,0.006773
+tld_gated,period_ns,1.066
+tld_gated,power_mw,70.0154
+tld_gated,setup_slack_ns,0.012005
+tld_gated,synth_cells,49228
+tld_gated,timed_endpoints,55645
+tld_gated,wire_length_um,617749
