@@ -1,9 +1,9 @@
 # Tile-list decoder: build, checks and sign-off
 #
 #   make ci        what CI runs on every landing
-#   make signoff   release 1.0, revision 1.1, the compact derivative and the
-#                  938 MHz grade from a clean checkout to GDS, then the
-#                  sign-off of all four
+#   make signoff   release 1.0, revision 1.1, the compact derivative, the
+#                  938 MHz grade and the clock-gated grade (revision 1.2)
+#                  from a clean checkout to GDS, then the sign-off of all five
 #   make model     the Murphi models (outside CI)
 
 .DEFAULT_GOAL := ci
@@ -110,7 +110,9 @@ readme-picture: $(LAYOUT_PICTURE)
 # Sign-off: every stage from a clean checkout to GDS and the checked
 # hand-off views, the project's own checks on the final layout, then the
 # whole run of each configuration. SIGNOFF_STREAMS configurations go side
-# by side, each from its build to its sign-off run.
+# by side, each from its build to its sign-off run. Two sign-off runs of
+# eight jobs used up to about 32 GB; three used all of a 48 GB machine and
+# one was stopped for want of memory (run 021).
 SIGNOFF_STREAMS ?= 2
 SIGNOFF_RUNS := signoff-tld signoff-tld_eco signoff-tld_compact signoff-tld_fast signoff-tld_gated
 .PHONY: signoff $(SIGNOFF_RUNS) own-checks handoff-checks released-check

@@ -17,3 +17,6 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 016,2026-12-21,cd582a3,final,1.066,28.8,0.0,10.8,0,0,8752.9,35858,"drop study at 938 MHz: 1.41%/1.32% on release 2.0's grid; six grids; committed grid (M5 pitch 5.4 core and 2.16 over macros, M6 0.544 core) 0.93% VDD, 0.95% VSS at sign-off"
 017,2026-12-21,247596e,signoff,1.066,28.3,0.0,10.7,0,0,8752.9,35858,"make signoff of four configurations from a clean checkout, two streams, 109 min: tld_fast SIGNOFF PASS with --record (29 passed, faults 17/17), drop 0.93%/0.95%, 132.1 mW; tld, tld_eco, tld_compact SIGNOFF PASS, releases 1.0, 1.1, 2.0 bit for bit"
 018,2026-12-21,357a67e,release,1.066,28.3,0.0,10.7,0,0,8752.9,35858,"release 3.0: signoff run --release of tld_fast on the run 017 build, SIGNOFF PASS, 30 passed, record 20/20, faults 17/17, nothing open"
+019,2026-12-21,11b2977,power,1.066,,,,,,8752.9,35858,"power study on run 017's sign-off: release 3.0's 132.1 mW by part (48.9 specification, 60.6 macro clock pins, 4.6 line state); macros accessed 1.95 a cycle, line gates open 4.6%; revision 1.2 estimated at 70.0 to 70.2 mW"
+020,2026-12-21,9a80d76,final,1.066,3.8,0.0,6.9,0,0,8791.5,35858,"revision 1.2 layouts A to E: A -1.8 ps at the read ID match, B (repair option) -41.1 ps at global route, C and D withdrawn, E (order registers 20 ps late) +3.8 ps flow, sign-off slack +12.0 ps, hold +6.8 ps"
+021,2026-12-21,950f3a8,signoff,1.066,12.0,0.0,6.8,0,0,8791.5,35858,"make signoff with three streams from a clean checkout: 47.6 GB in use with three sign-off runs, tld_fast's stopped for want of memory; tld_gated SIGNOFF PASS with --record (28 passed, faults 18/18, 70.0 mW, drop 0.69%/0.65%), tld_compact SIGNOFF PASS"
