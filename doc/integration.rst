@@ -8,8 +8,9 @@ registers are specified in the Tile-list decoder interface specification,
 and its construction in the Tile-list decoder plan. These notes give what
 the engineer who places it in the GPU needs. Figures come from run 007, the
 closure run, unless a line says otherwise. Release 2.0, the compact
-derivative, is a smaller block of the same function (215.244 x 166.590 um),
-and the last section gives what it changes.
+derivative, is a smaller block of the same function (215.244 x 166.590 um);
+release 3.0 runs it at 938 MHz, and release 4.0 adds clock gating to
+release 3.0. The last sections give what each of them changes.
 
 Hand-off views
 --------------
@@ -446,3 +447,144 @@ pin). In release 3.0 the path takes the fifth level of the register's
 inverter tree, then an OR3 and an INVx1 (352 ps); a faster SLVT register
 (64 against 110 ps) gives back 46 ps of it. Sign-off's slack check, which
 counts the budgets from the registers' mean arrival, passes on every port.
+
+Release 4.0, the clock-gated grade
+----------------------------------
+
+Release 4.0 is revision 1.2 at ``clk`` 1.066 ns and ``cfg_clk`` 2.132 ns:
+release 3.0's function, registers, ``ID`` (0x544C4402), latencies in cycles,
+ports, pins, outline, supply straps, port budgets and constraints, with the
+clocks of the memories and of the line state gated (interface
+specification, section Clock gating). It was synthesized and laid out
+afresh, so its views replace release 3.0's as a whole. ``make
+gated-handoff`` builds them into ``build/gated/handoff`` and runs the same
+checks as on release 3.0's views, against its own pin table (pin table of
+release 4.0), whose pins equal release 3.0's. Figures in this section come
+from run 022 unless a line says otherwise.
+
+What the chip must do differently:
+
+* ``scan_en`` is the test enable of every clock gate, so every memory and
+  every register is clocked in each shift cycle, as before. The chip holds
+  ``scan_en`` low in ``func`` as before; with ``scan_en`` high in ``func``
+  the block's function is unchanged, but its power is release 3.0's.
+* Nothing else: the register map, reset behaviour, clocks and the domain
+  rule (``cfg_clk`` is ``clk`` divided by two with aligned rising edges)
+  are release 3.0's.
+
+Power at TT on the sustained workload at 1.066 ns, by part, as
+``flow/power_parts.py`` sums sign-off's power of each release (release 3.0
+from run 017, release 4.0 from run 022). Sign-off counts the
+specification's figure of every macro whatever the macro does, and adds the
+macro's own Liberty rows, so only the second part can fall.
+
+==============================  =============  =============  ==========
+part (mW)                       release 3.0    release 4.0    change
+==============================  =============  =============  ==========
+macros, specification figure    48.880         48.880         0
+macros, clock pins              60.563         4.913          -55.650
+macros, leakage and other pins  3.250          3.200          -0.050
+flip-flops, line state          4.628          0.215          -4.413
+flip-flops, other groups        6.086          6.102          +0.016
+clock buffers                   4.608          2.693          -1.915
+clock gates (10 and 34)         0.005          0.021          +0.016
+other cells                     4.034          3.991          -0.043
+total                           132.055        70.015         -62.040
+==============================  =============  =============  ==========
+
+The 24 macros are accessed 1.95 times a cycle on the workload (buffer
+macros 5.9% to 7.4% of cycles each, shadow banks 10.6% to 11.5%), so their
+clock pins now draw 8.1% of release 3.0's. The chip's supply for the block
+may be sized for 70.0 mW at TT on this workload. A workload that enables
+more macros draws more, up to release 3.0's figure with every gate open.
+
+The straps, pins and grid are release 3.0's. The block's static drop is
+0.69% on VDD and 0.65% on VSS (release 3.0: 0.93% and 0.95%), within the
+block's share of 1.22% and 1.14% (``gated-check-drop``), so the chip may
+still drop 1.78% on VDD and 1.86% on VSS at the block.
+
+Clock insertion, as sign-off reports the mean arrival at the registers and
+as ``make handoff-macro-clock`` reads the arrival at each macro's clock pin
+from the clock port (the layout tool's timing of the extracted block):
+
+==========================================  =====================  =====================
+item                                        release 3.0            release 4.0
+==========================================  =====================  =====================
+mean insertion, ``clk``                     230 ps SS, 135 ps FF   230 ps SS, 133 ps FF
+mean insertion, ``cfg_clk``                 237 ps SS, 131 ps FF   230 ps SS, 128 ps FF
+buffer macros' clock pins, SS (16)          234 to 255 ps          204 to 261 ps
+shadow banks' clock pins, SS (8)            240 to 252 ps          225 to 267 ps
+buffer macros' clock pins, FF (16)          133 to 148 ps          125 to 158 ps
+shadow banks' clock pins, FF (8)            141 to 152 ps          131 to 170 ps
+==========================================  =====================  =====================
+
+In release 3.0 the macros' clock pins hung on the register tree's leaves.
+In release 4.0 each gate and its buffer stand beside the macros they
+clock, and the gate is hung on the register tree where the macro pins meet
+the arrival of the registers that load their read data, so the spread of
+the macro pins follows their registers (plan, section Macro clock gating;
+run 020). The insertion is inside the block and already in the models'
+arcs; the chip does not see it.
+
+The models are written at release 3.0's periods. The table gives, by
+interface, the worst port slack of release 3.0 and of release 4.0, as
+``checks/port_slack_diff.py`` reads them from the two builds'
+``handoff-check-timing`` results (both from run 022). Budgets and periods
+are the same, so the change is the arcs. As in the section on release 3.0,
+these slacks count from the clock ports and include the clock insertion;
+sign-off's slack check, which counts the budgets from the registers' mean
+arrival, passes on every port.
+
+======================  ============  ========  ==========  ==========  ================================
+interface               check         clock     3.0 worst   4.0 worst   largest loss of one port
+======================  ============  ========  ==========  ==========  ================================
+fabric read port        setup at SS   clk       -114.5 ps   -123.3 ps   61.0 ps, ``m_axi_rresp[0]``
+fabric read port        setup at SS   cfg_clk   -119.7 ps   -172.0 ps   52.3 ps, ``m_axi_rready``
+tile commands           setup at SS   clk       -39.2 ps    +47.0 ps    114.4 ps, ``tile_cmd_addr[7]``
+configuration port      setup at SS   cfg_clk   +600.5 ps   +597.0 ps   27.3 ps, ``s_axil_araddr[10]``
+index link              setup at SS   clk       +12.6 ps    +90.8 ps    49.9 ps, ``idx_ready``
+state link              setup at SS   clk       +69.3 ps    +80.6 ps    23.8 ps, ``state_ready``
+resets                  setup at SS   clk       +532.1 ps   +563.9 ps   none
+scan                    setup at SS   clk       -36.3 ps    -75.0 ps    140.6 ps, ``scan_in[5]``
+fabric read port        hold at FF    clk       -94.2 ps    -111.0 ps   82.3 ps, ``m_axi_arid[3]``
+tile commands           hold at FF    clk       -88.6 ps    -102.0 ps   63.3 ps, ``tile_cmd_tile[14]``
+configuration port      hold at FF    cfg_clk   -110.8 ps   -110.3 ps   22.3 ps, ``s_axil_araddr[2]``
+index link              hold at FF    clk       -93.9 ps    -89.5 ps    30.1 ps, ``idx_data[31]``
+state link              hold at FF    clk       -93.8 ps    -88.5 ps    50.6 ps, ``state_addr[1]``
+resets                  hold at FF    clk       -90.6 ps    -98.3 ps    7.7 ps, ``rst_n``
+scan                    hold at FF    clk       -94.2 ps    -79.9 ps    36.7 ps, ``scan_in[1]``
+======================  ============  ========  ==========  ==========  ================================
+
+A chip that was timed with the 3.0 models must be timed again with the 4.0
+models. The worst ports that lost are ``m_axi_rready`` from ``cfg_clk``
+(52 ps: the same eight gates and inverters after ``u_csr.lite_hold`` as in
+release 3.0, but one OR2 now drives three loads, 55 against 27 ps, and two
+of the inverters are smaller), the scan pins as ``func`` times them
+(``scan_out[6]``, -75.0 ps; in ``shift``, where they are used, setup keeps
++4.65 ns at SS against 3.0's +4.74 ns), and the fabric read port in hold at
+FF (17 ps). The tile commands and both links gained.
+
+The tile commands' worst port, ``tile_cmd_ready`` (section Release 3.0),
+starts at ``u_csr.reset`` in all three releases. Stage by stage (``make
+handoff-port-path PATH_PORT=tile_cmd_ready``, setup at SS):
+
+=========  ==========  ==============  =====================================  =========  ==========
+release    clock at    register to     gates after the register               arrival    slack
+           register    output                                                 at pin
+=========  ==========  ==============  =====================================  =========  ==========
+2.0        223.4 ps    109.5 ps        AND3, INV, NOR2, BUFx3, port buffer    583.5 ps   +131.5 ps
+3.0        227.1 ps    63.9 ps         five inverters of the reset tree,      643.2 ps   -39.2 ps
+                                       OR3, INVx1, port buffer
+4.0        205.2 ps    76.8 ps         three inverters of the reset tree,     557.0 ps   +47.0 ps
+                                       NOR3, port buffer
+=========  ==========  ==============  =====================================  =========  ==========
+
+The 60 ps that release 3.0 lost beyond the period's shift came from that
+synthesis taking ``tile_cmd_ready`` from the fifth level of the reset
+register's inverter tree. Release 4.0's synthesis takes it from the third
+level and its register is reached 22 ps earlier, so 4.0 does not keep the
+loss: the port has 86 ps more than in release 3.0. The structure is the
+synthesis's choice and not held by any constraint, so a later synthesis
+may move it again. ``tile_cmd_tile[5]``, which lost the most of any single
+tile-command port in release 3.0, has +579.2 ps in release 4.0 (3.0:
++504.3 ps, 2.0 at 1.25 ns: +693.0 ps).

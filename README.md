@@ -4,26 +4,28 @@ The tile-list decoder sits between binning and triangle setup in a phone
 GPU's replay front end. For each tile it walks a linked list of 64-byte
 chunks over an AXI4 read port, decodes one record a cycle and sends primitive
 indices and changed draw state to the setup engine on two valid/ready links.
-It is built for ASAP7 at 800 MHz, and as a 938 MHz grade, with eight tile
-contexts, 16 `fakeram_256x64` chunk-buffer macros and 8 `fakeram7_256x34`
+It is built for ASAP7 at 800 MHz, and as a 938 MHz grade with and without
+clock gating, with eight tile contexts, 16 `fakeram_256x64` chunk-buffer macros and 8 `fakeram7_256x34`
 shadow banks, on the memory release that withdrew `fakeram_256x128`.
 
-<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 3.0">
+<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.0">
 
-The picture is the routed block of release 3.0, the 938 MHz grade (run
-017). **Release 3.0 is commit 357a67e.** It runs revision 1.1's function
-at `clk` 1.066 ns (938 MHz, an LPDDR5X-7500 controller's DFI clock) on
-release 2.0's outline and pins, with the same latencies in cycles. It was
-synthesized for its clock, its read table is placed by the `m_axi_rid` pins,
-and its power grid is denser. **Release 2.0 is commit e950e04** (revision
-1.1's function on a die a tenth smaller), **release 1.1 is commit 6aced97**
-(the `OUTPUT_STALLS` counter at 0x02C and `ID` 0x544C4402, made as a
-functional ECO on release 1.0's routed database), and **release 1.0 is
-commit c6fcb21**. `make` still rebuilds all three bit for bit, and `make
-signoff` checks that. `make signoff` from a clean checkout gives SIGNOFF PASS
-for all four configurations (run 017), and `signoff run
-signoff/tld_fast.toml --release` on the release commit passes with nothing
-open (run 018).
+The picture is the routed block of release 4.0, the clock-gated grade (run
+022). **Release 4.0** is revision 1.2: release
+3.0's function, registers, latencies in cycles, ports, pins and outline at
+`clk` 1.066 ns, with the clocks of the 24 memories and of the line state
+gated in the cycles that cannot change them, so that it draws 70.0 mW at TT
+on the sustained workload against release 3.0's 132.1 mW. **Release 3.0 is
+commit 357a67e** (revision 1.1's function at 938 MHz, an LPDDR5X-7500
+controller's DFI clock, on release 2.0's outline and pins), **release 2.0
+is commit e950e04** (revision 1.1's function on a die a tenth smaller),
+**release 1.1 is commit 6aced97** (the `OUTPUT_STALLS` counter at 0x02C and
+`ID` 0x544C4402, made as a functional ECO on release 1.0's routed database),
+and **release 1.0 is commit c6fcb21**. `make` still rebuilds the first four
+bit for bit, and `make signoff` checks that. `make signoff` from a clean
+checkout gives SIGNOFF PASS for all five configurations (run 022), and
+`signoff run signoff/tld_gated.toml --release` on the release commit passes
+with nothing open (run 023).
 
 ## Targets and results
 
@@ -37,32 +39,41 @@ from a clean checkout of commit 247596e), whose sign-off of
 `cfg_clk` at 2.132 ns, port budgets at release 1.0's shares of the period,
 the macros' powers scaled to 938 MHz and the die of release 2.0. Run 017
 rebuilt releases 1.0, 1.1 and 2.0 bit for bit and signed them off again with
-the same figures.
+the same figures. Release 4.0's come from run 022 (`make signoff` from a
+clean checkout of commit 93ad89e), whose sign-off of
+`signoff/tld_gated.toml` holds the grade's limits with power at most 75 mW
+at TT on the workload at 1.066 ns. Run 022 rebuilt releases 1.0 to 3.0 bit
+for bit and signed them off again with the same figures.
 
-| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) |
-|---|---|---|---|---|---|
-| `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns |
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF |
-| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup |
-| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 |
-| branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 |
-| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 |
-| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed |
-| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% | 10.2% |
-| die | at most 39,941 um2 (2.0, 3.0: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 | release 2.0's outline and pins |
-| starting utilization | 56% (2.0, 3.0: 62.5%), within a point | 56.0% | the same | 62.5% | 62.2% |
-| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS | 0.93% VDD, 0.95% VSS |
-| withdrawn 256x128 macro | no instance | none | none | none | none |
-| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| LVS, clock checks, electrical | pass | pass | pass | pass | pass |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) | release 4.0 (run 022) |
+|---|---|---|---|---|---|---|
+| `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns | 1.066, 2.132 ns |
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 | +12.0 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF | +28.5 ps at SS, +6.8 ps at FF |
+| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup | +4.65 ns setup |
+| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 |
+| branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 | 5 |
+| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 | 5 |
+| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed | 49,228 synthesized; 60,997 placed |
+| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% | 10.2% | 8.3% |
+| die | at most 39,941 um2 (2.0 to 4.0: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 | release 2.0's outline and pins | release 2.0's outline and pins |
+| starting utilization | 56% (2.0 to 4.0: 62.5%), within a point | 56.0% | the same | 62.5% | 62.2% | 62.3% |
+| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS | 0.93% VDD, 0.95% VSS | 0.69% VDD, 0.65% VSS |
+| withdrawn 256x128 macro | no instance | none | none | none | none | none |
+| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| LVS, clock checks, electrical | pass | pass | pass | pass | pass | pass |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| power at TT on the workload | at most 75 mW (4.0 only) | 113.0 mW | 113.0 mW | 112.8 mW | 132.1 mW | 70.0 mW |
 
 Placed counts leave out taps and fill. The block draws 113.0 mW at TT on
 the workload in 1.0 and 1.1, and 112.8 mW in 2.0, about 96.5 mW of it in the
 macros. Release 3.0 draws 132.1 mW at 938 MHz, 112.7 mW of it in the macros
-at their scaled powers. The placed count is over the estimate because eight contexts are
+at their scaled powers. Release 4.0 draws 70.0 mW, 57.0 mW of it in the
+macros: sign-off counts the specification's 48.9 mW for the 24 macros
+whatever they do, and the gates cut the macros' clock pins from 60.6 to
+4.9 mW and the line state from 4.6 to 0.2 mW (integration notes, section
+Release 4.0; run 019 for release 3.0's parts). The placed count is over the estimate because eight contexts are
 needed for the 24 macros that the requirements fix (run 001).
 
 The ECO of revision 1.1 has targets of its own in `signoff/tld_eco.toml`, on
@@ -83,7 +94,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs four jobs side by side. The first is the sign-off command's `lock`,
+It runs five jobs side by side. The first is the sign-off command's `lock`,
 `design`, `bench`, `mutants` and `coverage` checks of release 1.0
 (`signoff/tld.toml`) and revision 1.1 (`signoff/tld_eco.toml`), themselves
 side by side. The second is release 1.0's flow through placement (which
@@ -96,23 +107,66 @@ withdrawn-macro checks. The third is the same for the compact derivative:
 its synthesis and placement, the proof of its placed netlist against
 revision 1.1's RTL, its early run, and its floorplan, SLVT, constraint-log
 and withdrawn-macro checks. The fourth does the same for the 938 MHz grade.
-On commit 357a67e it took 9 minutes 14 seconds from a clean clone on this
-machine, otherwise idle: 544 s for `make ci`, of which the function checks,
-the longest of the four jobs, took 412 s. `make model` runs the Murphi models, outside CI.
+The fifth does it for the clock-gated grade (revision 1.2): its synthesis
+and placement, the proof of its placed netlist against revision 1.2's RTL,
+its early run, its placed-layout checks (floorplan, SLVT, constraint log,
+withdrawn macro, and the clock-gate check, which fails on any clock gate
+whose test enable is not `scan_en`), and its function: the sign-off
+command's `lock`, `design` and `bench` on revision 1.2, the gating
+assertions bound to revisions 1.1 and 1.2 with every case, the port trace
+of every case compared cycle for cycle between the two revisions with its
+fault, and the four-state workload run of revision 1.1.
+On commit 025fe9d it took 5 minutes 23 seconds from a clean clone on this
+machine, otherwise idle: 320 s for `make ci`, of which the function checks
+of releases 1.0 and 1.1 took 218 s, with at most 12.8 GB
+of memory in use. The commits after it change documents and run records
+only. `make model` runs the Murphi models, outside CI.
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
-four configurations, two at a time (`SIGNOFF_STREAMS`), each from its build
+five configurations, two at a time (`SIGNOFF_STREAMS`), each from its build
 to its sign-off run: release 1.0's synthesis and layout to GDS, its hand-off
 views and checks and its own checks (scan shift through all 16 chains, the
 four-state X check, SLVT share, floorplan with the frozen outline, clock
 balance and insertion, the withdrawn macro); revision 1.1's ECO with its
 views, checks, own checks and equivalence proof; the compact derivative and
-the 938 MHz grade, each with its views, checks, own checks, equivalence
-proof and the drop share of each rail (`checks/drop_share.py` on a sign-off
-drop run); and the check that releases 1.0, 1.1 and 2.0 come out with the
-final DEFs and netlists of runs 010 and 013 (`runs/released.sha256`). It
-took 109 minutes on eight threads in run 017, against 136 minutes for three
-configurations one after the other in run 013.
+the two 938 MHz grades, each with its views, checks, own checks,
+equivalence proof and the drop share of each rail (`checks/drop_share.py`
+on a sign-off drop run); for the clock-gated grade also the proof of
+revision 1.2's RTL against revision 1.1's (`gated-equiv-rtl`), its function
+checks as in CI and the clock-gate check of its three netlists; and the
+check that releases 1.0 to 3.0 come out with the final DEFs and netlists of
+runs 010, 013 and 017 (`runs/released.sha256`). It
+took 64 minutes on eight threads in run 022, two configurations at a time,
+with at most 34.7 GB of the machine's 48 GB in use, against 109 minutes for
+four configurations in run 017. Three at a time used all 48 GB and lost one
+sign-off run for want of memory (run 021).
+
+### The clock-gated grade
+
+Release 4.0 is revision 1.2, made by `gated/rtl.patch` on revision 1.1's
+source (the patched copy of `eco-source`), applied by make to a copy in
+`build/gated/src`. It adds one `tld_clock_gate` for each context's pair of
+buffer macros, each shadow bank and each context's line state, with
+`scan_en` on every gate's test enable (interface specification, section
+Clock gating). It is built by the release flow's scripts in
+`build/gated/flow`, with `flow/settings/gated.tcl` (release 3.0's settings,
+LVT gate stages, and the read table's order registers clocked 20 ps late)
+and release 3.0's constraints; its design file `build/gated/design.json` is
+the grade's with revision 1.2's source (`gated/design_json.py`). The plan's
+section Macro clock gating gives the design, run 019 the power study made
+on release 3.0, and run 020 the layouts A to E.
+
+| step | make target | what it does |
+|---|---|---|
+| design file | `gated-design` | the patched copy and its design file |
+| placement | `gated-place` | synthesis of revision 1.2 with the grade's script and constraints, floorplan, placement |
+| layout | `gated-final` | clock trees with the gate stages placed beside their macros, routing, final files and GDS |
+| views | `gated-handoff` | views in `build/gated/handoff`, checked as release 3.0's are, with the pin table `doc/integration_pins_gated.rst` |
+| checks | `gated-own-checks`, `gated-equiv`, `gated-check-drop`, `gated-check-clock-gates` | own checks of the final layout, the proof of the final netlist against revision 1.2's RTL, each rail's drop against its share, and every clock gate's test enable in the synthesized, placed and final netlists |
+| function | `gated-function` | the locked bench on revision 1.2, then `gate-assertions`, `port-compare`, `port-compare-fault` and `xcheck-workload-r11` (`checks/gate_function.mk`) |
+| RTL proof | `gated-equiv-rtl` | revision 1.2's RTL against revision 1.1's, where the equivalence checker can state it (`tools/README.rst` names what it lets off) |
+| CI | `ci-gated-layout` | placement, the proof of the placed netlist, `--early` and the placed-layout checks, and `gated-function` |
+| power | `flow/power_parts.py` | sign-off's power by part of the block (run 019) |
 
 ### The 938 MHz grade
 
@@ -182,15 +236,17 @@ rebuilt by make from committed files.
 
 `make handoff` builds release 1.0's views into `build/handoff`, `make
 eco-handoff` revision 1.1's into `build/eco/handoff`, `make compact-handoff`
-release 2.0's into `build/compact/handoff`, and `make fast-handoff` release
-3.0's into `build/fast/handoff`, each from its routed database, and checks
+release 2.0's into `build/compact/handoff`, `make fast-handoff` release
+3.0's into `build/fast/handoff`, and `make gated-handoff` release 4.0's
+into `build/gated/handoff`, each from its routed database, and checks
 each view against its layout. The timing check times the flat block with
 the layout tool that writes the models (run 015). The Integration notes in
 `doc/` give the pins, supply, clocks, resets, halo and memory map, and what
 each later release changes for the integrator: for 1.1 the register map,
 `ID` and the arcs that moved, for 2.0 the outline, pin positions, straps,
 drop and arcs, for 3.0 the clocks, port budgets, power, drop, straps and
-arcs.
+arcs, and for 4.0 the power by part, drop, clock insertion at the macros,
+the arcs that moved and the trace of the tile commands' worst port.
 
 | view | file | check |
 |---|---|---|
@@ -201,11 +257,11 @@ arcs.
 | netlist without physical cells, final netlist | `tld.v`, `tld_final.v` | `handoff-check-netlist` |
 | parasitics | `tld.spef` | `handoff-check-netlist` |
 | constraints of each mode | `tld_func.sdc`, `tld_shift.sdc` | `handoff-check-netlist` |
-| pin table | `doc/integration_pins.rst` (1.0 and 1.1), `doc/integration_pins_compact.rst` (2.0), `doc/integration_pins_fast.rst` (3.0), all generated | `pin-table-check`, `compact-pin-table-check`, `fast-pin-table-check` |
+| pin table | `doc/integration_pins.rst` (1.0 and 1.1), `doc/integration_pins_compact.rst` (2.0), `doc/integration_pins_fast.rst` (3.0), `doc/integration_pins_gated.rst` (4.0), all generated | `pin-table-check`, `compact-pin-table-check`, `fast-pin-table-check`, `gated-pin-table-check` |
 
 Every check of the project's own has a `[[fault]]` entry in
-`signoff/tld.toml`, `signoff/tld_eco.toml`, `signoff/tld_compact.toml` or
-`signoff/tld_fast.toml` that plants its bad input; the sign-off run's
+`signoff/tld.toml`, `signoff/tld_eco.toml`, `signoff/tld_compact.toml`,
+`signoff/tld_fast.toml` or `signoff/tld_gated.toml` that plants its bad input; the sign-off run's
 `faults` check sees each one fail.
 
 ## Layout of the repository
@@ -217,38 +273,73 @@ Every check of the project's own has a `[[fault]]` entry in
 | `model/` | reference model, case generator, Murphi models |
 | `eco/` | revision 1.1: the RTL and bench patches, and the ECO's make rules |
 | `fast/` | the 938 MHz grade's design file generator |
+| `gated/` | revision 1.2: the RTL patch and the design file generator |
 | `constraints/` | SDC for the `func` and `shift` modes, and the grade's `func` SDC |
 | `flow/` | floorplan, power grid, scan, placement and later stages (Tcl), floorplan settings of each build (`flow/settings/`), the compact derivative's and the grade's make rules, the ECO stage and its patch finder, strip, drop and timing studies |
 | `tools/` | everything that names the team's tools |
 | `checks/` | the project's own checks, and those of the hand-off views |
 | `tests/faults/` | bad inputs that each own check must catch |
-| `signoff/` | sign-off configurations of the four releases, the generated `[frozen]` table, and the locked limits |
+| `signoff/` | sign-off configurations of the five releases, the generated `[frozen]` table, and the locked limits |
 | `doc/` | interface, plan, review table, protocol models, integration notes, pin tables |
 | `runs/` | run table, run records, the recorded sign-off figures and the released layouts' hashes |
 
 ## Status
 
-Release 3.0 is signed off. Run 017, `make signoff` from a clean checkout
-of commit 247596e, built the 938 MHz grade and gave SIGNOFF PASS for
-`tld_fast` with --record (29 passed, faults 17 of 17, goals 5 of 5), whose
-figures `runs/signoff.csv` now holds. It rebuilt releases 1.0, 1.1 and 2.0
-with the final DEFs and netlists of runs 010 and 013 and gave SIGNOFF PASS
-for `tld` (30 passed, record 20 of 20, faults 16 of 16), `tld_eco` (31
-passed, record 20 of 20, faults 3 of 3) and `tld_compact` (30
-passed, record 20 of 20, faults 17 of 17). Every own check, drop-share check
-and hand-off check of the four passed. Run 018, the release run of
-`tld_fast` on 357a67e, passed with nothing open (30 passed, record 20 of
-20, faults 17 of 17). Nothing is listed as pending.
+Release 4.0 is signed off. Run 021 made `tld_gated`'s first whole run, with
+--record (SIGNOFF PASS, 28 passed, faults 18 of 18, goals 6 of 6), whose
+figures `runs/signoff.csv` now holds. Run 022, `make signoff` from a clean
+checkout of commit 93ad89e, built all five configurations in 64 minutes
+and gave SIGNOFF PASS for `tld_gated` (29 passed, record 20 of 20, faults 18
+of 18, goals 6 of 6), `tld_fast` and `tld_compact` (29 passed, record 20 of
+20, faults 17 of 17), `tld` (29 passed, record 20 of 20, faults 16 of 16)
+and `tld_eco` (30 passed, record 20 of 20, faults 3 of 3), with every own
+check, drop-share check, proof and hand-off check passing, and releases 1.0
+to 3.0 rebuilt bit for bit. Its clone had no lock beside it, so the lock
+was compared only in the release run.
+The release run of `tld_gated` (`signoff run signoff/tld_gated.toml
+--release`, run 023) is made on the release commit. Nothing is listed as
+pending. The figures in this README come from runs 021 and 022 on commits
+950f3a8 and 93ad89e.
 
-Closed with release 3.0: the grade's constraints, design file, settings and
-make rules, the timing study by path group and its four trials (run 015),
-the drop study and the grid (run 016), the per-rail drop-share check for
-releases 2.0 and 3.0 with its fault, its sign-off configuration, pin table,
-views, own checks and proofs, CI of its placed layout beside the other
-builds, release 2.0 in `runs/released.sha256`, the period column of
-`runs/runs.csv`, the integration notes for 3.0, and review rows F1 to F5.
+Closed with release 4.0: revision 1.2's patch with its specification
+section (Clock gating) and review rows G1 to G3; the power study on release
+3.0 (run 019); the gating assertions bound to both revisions, the port
+comparison of every case with revision 1.1 and its fault, the four-state
+workload run of revision 1.1; the proof of revision 1.2's RTL against
+revision 1.1's where the equivalence checker can state it; the clock-gate
+check of the three netlists with its fault; the level's settings, make
+rules, layout (run 020), sign-off configuration, pin table, views, own
+checks and proofs; its CI job; release 3.0 in `runs/released.sha256`; the
+integration notes for 4.0 and the trace of the tile commands' worst port.
 
 Open or weak, each written up in `runs/` or `doc/`:
+
+- The proof of revision 1.2's RTL against revision 1.1's is narrower than
+  register for register: registers are free and matched one way (each
+  power-up of 1.2 acts as some power-up of 1.1), the macros' gated clocks
+  rest on a script's check of each gate and on the macro being a box, and
+  the read word that a gated macro holds is covered by the bound
+  assertions and the port comparison, not by the checker (`tools/README.rst`).
+- The power study (run 019) was committed after revision 1.2's patch
+  (commits 11b2977 and 00f2ee2), although it was meant to come first. The
+  patch follows the plan's gates, which the study then confirmed.
+- Release 4.0 has less setup margin than 3.0: +12.0 ps at sign-off
+  (3.0: +28.3 ps), with the line read at +3.8 ps and the read ID match at
+  +11.9 ps (3.0: +28.8 ps; it still rests on the read table's placement
+  region) in the flow's own timing of the final layout (run 020). The read table's order registers are
+  clocked 20 ps after their leaves' mean arrival on purpose (useful skew,
+  settings `late_registers`), so clock and port skew are 66.5 and 48.7 ps
+  against 31.2 and 19.3 ps in 3.0; sign-off's clock checks pass.
+- The power goal is met on sign-off's model: the specification's 48.9 mW of
+  the macros counts in every cycle, the macro views are typical only, and
+  a workload that opens more gates draws more, up to release 3.0's figure.
+- Every timing-model arc of 4.0 moved against 3.0. `m_axi_rready` from
+  `cfg_clk` lost 52 ps and the scan pins in `func` 39 ps; the tile
+  commands gained 86 ps, since this synthesis takes `tile_cmd_ready` from
+  the third level of the reset tree, not the fifth as 3.0 did. Nothing
+  holds that structure, so a later synthesis may move it. The chip must be
+  timed again with the 4.0 models (integration notes).
+
 
 - The grade's read ID match has the least setup margin of any path group
   (+28.8 ps in the flow's timing, run 017), and its worst path still has
@@ -262,9 +353,9 @@ Open or weak, each written up in `runs/` or `doc/`:
   has no clock trees, read 0.93% where the final read 1.26% on one grid
   (run 016).
 - Every timing-model arc of 3.0 moved against 2.0. Beyond the change of
-  period and budgets, the tile commands' worst port lost 60 ps in setup at
-  SS, and its path was not traced (integration notes). The chip must be
-  timed again with the 3.0 models at the new clocks.
+  period and budgets, the tile commands' worst port (`tile_cmd_ready`, not
+  `tile_cmd_tile[5]` as the 3.0 notes first said) lost 60 ps in setup at
+  SS; its path is now traced (integration notes, section Release 4.0).
 - The X check of the grade runs revision 1.1's bench on the RTL at the
   bench's own period. The RTL is the same, and the check is of cycles, not
   of time.
