@@ -11,7 +11,7 @@ shadow banks, on the memory release that withdrew `fakeram_256x128`.
 <img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.0">
 
 The picture is the routed block of release 4.0, the clock-gated grade (run
-022). **Release 4.0** is revision 1.2: release
+022). **Release 4.0 is commit 13940f6.** It is revision 1.2: release
 3.0's function, registers, latencies in cycles, ports, pins and outline at
 `clk` 1.066 ns, with the clocks of the 24 memories and of the line state
 gated in the cycles that cannot change them, so that it draws 70.0 mW at TT
@@ -246,7 +246,11 @@ each later release changes for the integrator: for 1.1 the register map,
 `ID` and the arcs that moved, for 2.0 the outline, pin positions, straps,
 drop and arcs, for 3.0 the clocks, port budgets, power, drop, straps and
 arcs, and for 4.0 the power by part, drop, clock insertion at the macros,
-the arcs that moved and the trace of the tile commands' worst port.
+the arcs that moved and the trace of the tile commands' worst port. Two
+studies read a build's hand-off session: `make handoff-port-path
+PATH_PORT=...` gives the worst path through one port for each clock, stage
+by stage, and `make handoff-macro-clock` the clock arrival at each macro
+(pass the build's `BUILD_DIR`).
 
 | view | file | check |
 |---|---|---|
@@ -296,10 +300,11 @@ and `tld_eco` (30 passed, record 20 of 20, faults 3 of 3), with every own
 check, drop-share check, proof and hand-off check passing, and releases 1.0
 to 3.0 rebuilt bit for bit. Its clone had no lock beside it, so the lock
 was compared only in the release run.
-The release run of `tld_gated` (`signoff run signoff/tld_gated.toml
---release`, run 023) is made on the release commit. Nothing is listed as
-pending. The figures in this README come from runs 021 and 022 on commits
-950f3a8 and 93ad89e.
+Run 023, the release run of `tld_gated` on 13940f6 (`signoff run
+signoff/tld_gated.toml --release`), passed with nothing open (30 passed,
+lock 3 of 3, record 20 of 20, faults 18 of 18, goals 6 of 6). Nothing is
+listed as pending. The figures in this README come from runs 021 to 023 on
+commits 950f3a8, 93ad89e and 13940f6.
 
 Closed with release 4.0: revision 1.2's patch with its specification
 section (Clock gating) and review rows G1 to G3; the power study on release
