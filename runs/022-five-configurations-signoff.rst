@@ -65,7 +65,7 @@ Revision 1.2's checks before its sign-off run
 
 * RTL proof against revision 1.1 (``gated-equiv-rtl``): the mapping proved
   against revision 1.2's reference in 9 s and against revision 1.1's in
-  37 s (eqcheck exit 0 both), after the macro clock check found the 24
+  37 s (the checker exited 0 in both), after the macro clock check found the 24
   macros each gated by its own ``ce_in``.
 * Function (``gated-function``): the locked bench on revision 1.2 through
   sign-off (``design`` and ``bench`` passed), the gating assertions on both
@@ -84,7 +84,7 @@ Revision 1.2's checks before its sign-off run
 * Hand-off checks on its views in ``build/gated/handoff``: LEF, netlist,
   SPEF and SDC, the pin table (``doc/integration_pins_gated.rst``), the
   timing models within tolerance at every port, and the integration top.
-* Proof of the final netlist against revision 1.2's RTL: eqcheck exit 0
+* Proof of the final netlist against revision 1.2's RTL: the checker exited 0
   after 12 s.
 
 Power by part, before and after
