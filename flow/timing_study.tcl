@@ -66,10 +66,13 @@ set path_rules {
                                                       {u_aligner.* u_decoder.*}              {}
   {index accumulator}   {u_decoder.s2_total*}         {u_decoder.previous*}                  {}
   {shadow compare}      {u_shadow.g_bank*.u_macro}    {u_shadow.g_bank*.u_macro}             {same instance}
-  {write fan-out}       {u_prefetch.beat_*}           {g_buffer*.u_macro}                    {}
+  {write fan-out}       {u_prefetch.beat_* g_buffer*.u_buffer.buffer_*}
+                                                      {g_buffer*.u_macro}                    {}
   {beat bypass}         {u_prefetch.beat_*}           {u_aligner.queue* u_aligner.preload*}  {}
   {read ID match}       {m_axi_rid*}                  {u_prefetch.*}                         {}
   {clock-gate enable}   {*}                           {*_gate.u_cell}                        {}
+  {fetch select at macros}
+                        {u_aligner.fetch_slot*}       {g_buffer*.u_macro}                    {}
   {fetch select}        {u_aligner.fetch_slot*}       {*}                                    {}
   {cfg_clk paths}       {*}                           {*}                                    {cfg_clk}
   {port paths}          {*}                           {*}                                    {port}
@@ -245,7 +248,7 @@ puts $report "Clocks: [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 puts $report ""
 puts $report "Rules, first match wins:"
 foreach {name from to also} $path_rules {
-  puts $report [string trimright [format "  %-20s %s -> %s %s" $name $from $to [expr {$also eq "" ? "" : "($also)"}]]]
+  puts $report [string trimright [format "  %-24s %s -> %s %s" $name $from $to [expr {$also eq "" ? "" : "($also)"}]]]
 }
 puts $report "  $other_group: the rest"
 puts $report ""
@@ -287,12 +290,12 @@ foreach {check delay corner} $checks {
   puts $report [format "%s at %s: %d failing endpoints, %d under %.0f ps, TNS %.1f ps, worst slack %.1f ps" \
     $check $corner $failing [llength $paths] $margin $parsed_tns $tool_worst]
   puts $report ""
-  puts $report [format "%-20s %10s %9s %6s %11s %6s %8s %8s %7s" \
+  puts $report [format "%-24s %10s %9s %6s %11s %6s %8s %8s %7s" \
     group "worst ps" endpoints under "TNS ps" logic "buf/inv" "data ps" "wire %"]
   set worst_paths {}
   foreach group $group_names {
     if {![dict exists $groups $group]} {
-      puts $report [format "%-20s %10s %9d %6d %11s" $group - 0 0 -]
+      puts $report [format "%-24s %10s %9d %6d %11s" $group - 0 0 -]
       puts $csv [join [list $check $corner "\"$group\"" {} 0 0 0.0 {} {} {} {} {} {} {}] ,]
       continue
     }
@@ -311,7 +314,7 @@ foreach {check delay corner} $checks {
     }
     set data [dict get $worst data_ps]
     set share [expr {$data > 0 ? 100.0 * [dict get $worst wire_ps] / $data : 0.0}]
-    puts $report [format "%-20s %10.1f %9d %6d %11.1f %6d %8d %8.1f %7.1f" $group [dict get $worst slack] \
+    puts $report [format "%-24s %10.1f %9d %6d %11.1f %6d %8d %8.1f %7.1f" $group [dict get $worst slack] \
       $group_failing [llength $members] $total [dict get $worst logic_stages] [dict get $worst buffer_stages] \
       $data $share]
     puts $csv [join [list $check $corner "\"$group\"" [dict get $worst slack] $group_failing [llength $members] \
@@ -320,7 +323,7 @@ foreach {check delay corner} $checks {
       [dict get $worst end_pin]] ,]
     lappend worst_paths $group $worst
   }
-  puts $report [format "%-20s %10.1f %9d %6d %11.1f" total $tool_worst $failing [llength $paths] $parsed_tns]
+  puts $report [format "%-24s %10.1f %9d %6d %11.1f" total $tool_worst $failing [llength $paths] $parsed_tns]
   puts $csv [join [list $check $corner total [format %.1f $tool_worst] $failing [llength $paths] [format %.1f $parsed_tns] \
     {} {} {} {} {} {} {}] ,]
   puts $report ""

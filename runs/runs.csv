@@ -22,3 +22,4 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 021,2026-12-21,950f3a8,signoff,1.066,12.0,0.0,6.8,0,0,8791.5,35858,"make signoff with three streams from a clean checkout: 47.6 GB in use with three sign-off runs, tld_fast's stopped for want of memory; tld_gated SIGNOFF PASS with --record (28 passed, faults 18/18, 70.0 mW, drop 0.69%/0.65%), tld_compact SIGNOFF PASS"
 022,2026-12-21,93ad89e,signoff,1.066,12.0,0.0,6.8,0,0,8791.5,35858,"make signoff of five configurations from a clean checkout, two streams, 64 min, peak 34.7 GB in use: tld_gated SIGNOFF PASS (29 passed, record 20/20, faults 18/18, 70.0 mW, drop 0.69%/0.65%); tld, tld_eco, tld_compact, tld_fast SIGNOFF PASS, releases 1.0 to 3.0 bit for bit"
 023,2026-12-21,13940f6,release,1.066,12.0,0.0,6.8,0,0,8791.5,35858,"release 4.0: signoff run --release of tld_gated on the run 022 build, SIGNOFF PASS, 30 passed, lock 3/3, record 20/20, faults 18/18, goals 6/6, nothing open"
+024,2026-12-22,13940f6,study,1.066,3.8,0.0,6.8,,,,35858,"release 4.0's final layout timed by group before the spare layout: write fan-out +180.3 ps, fetch select at macros +97.8 ps, clock-gate enable +76.9 ps, line read +3.8 ps (flow's extraction, SS)"
