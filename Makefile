@@ -28,6 +28,8 @@ include eco/eco.mk
 include flow/compact.mk
 include flow/fast.mk
 include flow/gated.mk
+include flow/spare.mk
+include checks/spare_cells.mk
 include checks/gate_function.mk
 include tools/equiv_revisions.mk
 include checks/drop_share.mk
@@ -35,21 +37,23 @@ include checks/clock_gates.mk
 include flow/timing_study.mk
 
 .PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout \
-  cases-check
+  ci-spare-layout cases-check
 
 # CI: function, and the flows of release 1.0, the compact derivative, the
-# 938 MHz grade and revision 1.2 through placement, each with its
-# equivalence proof, early sign-off and the project's own checks, side by
-# side
+# 938 MHz grade, revision 1.2 and its spare-cell layout through placement,
+# each with its equivalence proof, early sign-off and the project's own
+# checks, side by side
 ci: tools-check
 	@start=$$(date +%s); \
-	$(MAKE) -O -j 5 ci-function ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout || exit 1; \
+	$(MAKE) -O -j 6 ci-function ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout \
+	  ci-spare-layout || exit 1; \
 	echo "ci: every step passed in $$(( $$(date +%s) - start )) s"
 
 ci-release-layout: place equiv ci-early ci-checks xcheck
 ci-compact-layout: compact-place compact-equiv-placed compact-early compact-ci-checks
 ci-fast-layout: fast-place fast-equiv-placed fast-early fast-ci-checks
 ci-gated-layout: gated-place gated-equiv-placed gated-early gated-ci-checks gated-function
+ci-spare-layout: spare-place spare-equiv-placed spare-early spare-ci-checks
 
 # Revision 1.2's function: the locked bench through sign-off, then the
 # gating assertions on both revisions, the port comparison with its fault
@@ -110,36 +114,57 @@ readme-picture: $(LAYOUT_PICTURE)
 # Sign-off: every stage from a clean checkout to GDS and the checked
 # hand-off views, the project's own checks on the final layout, then the
 # whole run of each configuration. SIGNOFF_STREAMS configurations go side
-# by side, each from its build to its sign-off run. Two sign-off runs of
-# eight jobs used up to about 32 GB; three used all of a 48 GB machine and
-# one was stopped for want of memory (run 021).
+# by side, each from its build to its sign-off run, longest first. Two
+# sign-off runs of eight jobs used up to about 32 GB; three used all of a
+# 48 GB machine and one was stopped for want of memory (run 021). The
+# sources that several configurations share are made first, and the check
+# of the released layouts runs last, so that no two streams build one file.
 SIGNOFF_STREAMS ?= 2
 SIGNOFF_RUNS := signoff-tld signoff-tld_eco signoff-tld_compact signoff-tld_fast signoff-tld_gated
-.PHONY: signoff $(SIGNOFF_RUNS) own-checks handoff-checks released-check
+.PHONY: signoff signoff-sources $(SIGNOFF_RUNS) own-checks handoff-checks released-check
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) -O -j $(SIGNOFF_STREAMS) $(SIGNOFF_RUNS) released-check || exit 1; \
-	echo "signoff: five configurations in $$(( ($$(date +%s) - start) / 60 )) min"
+	$(MAKE) signoff-sources || exit 1; \
+	$(MAKE) -O -j $(SIGNOFF_STREAMS) $(SIGNOFF_RUNS) || exit 1; \
+	$(MAKE) released-check || exit 1; \
+	echo "signoff: $(words $(SIGNOFF_RUNS)) configurations in $$(( ($$(date +%s) - start) / 60 )) min"
 
-signoff-tld: final handoff own-checks
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-sources: tools-check eco-source fast-design gated-design
 
-signoff-tld_eco: eco-handoff eco-own-checks eco-equiv
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS)
+# One configuration: its build and checks, then its sign-off run, each timed
+# $(1): configuration name, $(2): build and check targets, $(3): sign-off configuration and flags
+define signoff_stream
+	@start=$$(date +%s); \
+	$(MAKE) $(2) || exit 1; \
+	built=$$(date +%s); \
+	$(SIGNOFF) run $(3) || exit 1; \
+	echo "signoff-$(1): built in $$(( (built - start) / 60 )) min, signed off in $$(( ($$(date +%s) - built) / 60 )) min"
+endef
 
-signoff-tld_compact: compact-handoff compact-own-checks compact-equiv compact-check-drop
-	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(COMPACT_SIGNOFF_FLAGS)
+signoff-tld:
+	$(call signoff_stream,tld,final handoff own-checks,$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 
-signoff-tld_fast: fast-handoff fast-own-checks fast-equiv fast-check-drop
-	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(FAST_SIGNOFF_FLAGS)
+signoff-tld_eco:
+	$(call signoff_stream,tld_eco,eco-handoff eco-own-checks eco-equiv,$(ECO_CONFIG) -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS))
 
-signoff-tld_gated: gated-handoff gated-own-checks gated-equiv gated-equiv-rtl gated-check-drop gated-function
-	$(SIGNOFF) run $(GATED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(GATED_SIGNOFF_FLAGS)
+signoff-tld_compact:
+	$(call signoff_stream,tld_compact,compact-handoff compact-own-checks compact-equiv compact-check-drop,\
+	  $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(COMPACT_SIGNOFF_FLAGS))
 
-# Releases 1.0 to 3.0 still come out as released: their final DEFs and
-# netlists equal those of run 010 (1.0, 1.1), run 013 (2.0) and run 017
-# (3.0).
-released-check: final eco-final compact-final fast-final
+signoff-tld_fast:
+	$(call signoff_stream,tld_fast,fast-handoff fast-own-checks fast-equiv fast-check-drop,\
+	  $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(FAST_SIGNOFF_FLAGS))
+
+signoff-tld_gated:
+	$(call signoff_stream,tld_gated,\
+	  gated-handoff gated-own-checks gated-equiv gated-equiv-rtl gated-check-drop gated-function,\
+	  $(GATED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(GATED_SIGNOFF_FLAGS))
+
+# Releases 1.0 to 4.0 still come out as released: their final DEFs and
+# netlists equal those of run 010 (1.0, 1.1), run 013 (2.0), run 017 (3.0)
+# and run 022 (4.0).
+released-check: final eco-final compact-final fast-final gated-final
 	sha256sum -c runs/released.sha256
 
 # The views are built by the flow, then checked against the layout.

@@ -107,6 +107,33 @@ if {abs($util - $frozen_util) > 1.0} {
     $cell_area [dict get $settings macro_area_um2]]
 }
 
+# Utilization of the checked layout, with and without spare cells
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+  set placed_area 0.0
+  set spare_area 0.0
+  set spare_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+        || [string match DECAP* [$master getName]]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set placed_area [expr {$placed_area + $area}]
+    if {[string match $::env(CHECK_SPARES) [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_cells
+    }
+  }
+  set core_area [expr {[lindex $core_size 0] * [lindex $core_size 1]}]
+  set macro_area [dict get $settings macro_area_um2]
+  if {$spare_cells == 0} {
+    fail "no cell matches $::env(CHECK_SPARES)"
+  } else {
+    pass [format "utilization %.2f%% with %d spare cells (%.1f um2), %.2f%% without" \
+      [expr {100.0 * ($placed_area + $macro_area) / $core_area}] $spare_cells $spare_area \
+      [expr {100.0 * ($placed_area - $spare_area + $macro_area) / $core_area}]]
+  }
+}
+
 # Macros
 set macros {}
 set macro_area 0.0
@@ -477,14 +504,22 @@ proc reaches_port {net port depth} {
   return 0
 }
 
+# A build with spare cells names them (CHECK_SPARES, a pattern): spare flops
+# stand on no chain and are counted apart.
+set spare_pattern [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
 set on_chain {}
 set plain_flops 0
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set name [$master getName]
   if {[string match SDFH* $name]} {
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+      lappend spare_flops [$inst getName]
+      continue
+    }
     incr scan_flops
   } elseif {[string match DFF* $name]} {
     incr plain_flops
@@ -534,6 +569,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
     incr chain_faults
   } else {
     puts "floorplan: chain $chain, $length flops on [dict keys $clocks]"
+  }
+}
+foreach name $spare_flops {
+  if {[dict exists $on_chain $name]} {
+    fail "spare flop $name is on chain [dict get $on_chain $name]"
+    dict unset on_chain $name
+  }
+}
+if {$spare_pattern ne ""} {
+  if {[llength $spare_flops] == 0} {
+    fail "no scan flop matches $spare_pattern"
+  } else {
+    puts "floorplan: [llength $spare_flops] spare flops off the chains"
   }
 }
 if {[dict size $on_chain] != $scan_flops} {

@@ -196,6 +196,14 @@ proc leaf_register_arrival {leaf} {
   expr {$sum / $count}
 }
 
+proc pins_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
 proc macro_pin_arrival {pins} {
   set latest 0.0
   foreach pin $pins {
@@ -203,6 +211,111 @@ proc macro_pin_arrival {pins} {
     set latest [expr {max($latest, $arrival)}]
   }
   return $latest
+}
+
+# Pair gates
+# A build's settings may aim the buffer pairs' gates at a set time after the
+# mean arrival of the registers that capture the line (pair_gate_target:
+# gate patterns, capture register patterns, ps after their mean). Each gate
+# then gets a clock buffer of its own, so that its clock pin sees a small
+# load's slew, and that buffer hangs on whichever tree net near the gate
+# brings the pair's macro pins closest to the aim.
+set pair_gate_target {}
+source $settings_file
+lassign $pair_gate_target pair_gate_patterns pair_capture_patterns pair_after_ps
+
+proc matches_pattern {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pattern_clock_pins {patterns} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[matches_pattern [string map {\\ {}} [$inst getName]] $patterns]} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set pair_driver_index 0
+proc attach_pair_gate {gate pins} {
+  global pair_capture_patterns pair_after_ps pair_driver_index
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set capture_pins [pattern_clock_pins $pair_capture_patterns]
+  if {[llength $capture_pins] == 0} {
+    error "no register matches $pair_capture_patterns"
+  }
+  set target [expr {[pins_arrival $capture_pins] + $pair_after_ps}]
+
+  lassign [$gate getLocation] gate_x gate_y
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkpair_$pair_driver_index]
+  set driver_net [odb::dbNet_create $block clkpair_net_$pair_driver_index]
+  $driver_net setSigType CLOCK
+  $driver setLocation $gate_x $gate_y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm Y] connect $driver_net
+  [$gate findITerm CLK] connect $driver_net
+  incr pair_driver_index
+
+  # Tree nets whose driver stands within 80 um, tried from the one whose own
+  # arrival promises the aim best
+  set input [$driver findITerm A]
+  set trials {}
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set source [net_driver $net]
+    if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} continue
+    lassign [$source getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > 80000} continue
+    lappend trials [list [get_property [get_pins "[$source getName]/Y"] arrival_max_rise] $net]
+  }
+  if {[llength $trials] == 0} {
+    error "no tree net near [$gate getName]"
+  }
+  $input connect [lindex $trials 0 1]
+  estimate_parasitics -placement
+  set offset [expr {[macro_pin_arrival $pins] - [get_property [get_pins "[$driver getName]/A"] arrival_max_rise]}]
+  $input disconnect
+  set trials [lsort -real -index 0 [lmap trial $trials {
+    lassign $trial arrival net
+    list [expr {abs($arrival + $offset - $target)}] $net
+  }]]
+
+  set chosen ""
+  foreach trial [lrange $trials 0 7] {
+    set net [lindex $trial 1]
+    $input connect $net
+    estimate_parasitics -placement
+    set gap [expr {[macro_pin_arrival $pins] - $target}]
+    $input disconnect
+    if {$chosen eq "" || abs($gap) < abs($chosen_gap)} {
+      set chosen $net
+      set chosen_gap $gap
+    }
+  }
+  $input connect $chosen
+  estimate_parasitics -placement
+  set slew [get_property [get_pins "[$gate getName]/CLK"] slew_max_rise]
+  puts [format "cts: gate %s behind %s on %s, macro pins %+.1f ps from %.1f ps (%d capture registers + %s ps), gate clock slew %.1f ps" \
+    [$gate getName] [$driver getName] [$chosen getName] $chosen_gap $target [llength $capture_pins] $pair_after_ps $slew]
 }
 
 set stage_index 0
@@ -230,6 +343,11 @@ dict for {gate_name pins} $gated_macros {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clkgate_$stage_index -net_name clkgate_net_$stage_index
     incr stage_index
+  }
+
+  if {[matches_pattern [string map {\\ {}} $gate_name] $pair_gate_patterns]} {
+    attach_pair_gate $gate $pins
+    continue
   }
 
   set source [dict get $gate_clock_source $gate_name]
@@ -294,13 +412,6 @@ if {[dict size $gated_macros] > 0} {
 # of the drive and threshold that brings them closest to that time.
 set late_registers {}
 source $settings_file
-proc pins_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  expr {$sum / [llength $pins]}
-}
 
 set late_index 0
 foreach {pattern after_mean} $late_registers {
@@ -389,7 +500,7 @@ write_summary [file join $stage_dir tld_tree_summary.txt] SS {SS FF}
 # for the routed wires.
 keep_port_buffers
 repair_design
-repair_timing -setup
+repair_setup_with_margins
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

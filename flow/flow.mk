@@ -25,6 +25,11 @@ SETUP := $(PROJECT_DIR)/flow/setup.tcl
 # Floorplan settings: outline, macro arrangement, pins and grid offsets
 FLOW_SETTINGS ?= $(PROJECT_DIR)/flow/settings/release.tcl
 export FLOW_SETTINGS
+# Files that the settings source, and scripts that only some builds use,
+# count as settings too
+FLOW_SETTINGS_FILES ?= $(FLOW_SETTINGS)
+# Settings that the routing stage reads: none but a build's repair margins
+FLOW_ROUTE_SETTINGS ?=
 
 STAMP_DIR := $(BUILD_DIR)/stamps
 SYNTH_NETLIST := $(BUILD_DIR)/synth/tld_synth.v
@@ -90,19 +95,19 @@ $(STAMP_DIR)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(SETUP) $(SDC_FILES),$(TOOL_VERSIONS) $(SYNTH_EFFORT))
 
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS) \
+	$(call stamp,$(SYNTH_NETLIST) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS_FILES) \
 	  $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl pdn.tcl scan.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/place.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS) \
+	$(call stamp,$(FLOORPLAN_DB) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS_FILES) \
 	  $(addprefix $(PROJECT_DIR)/flow/,place.tcl scan.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/cts.sha: $(PLACED_DB) FORCE
-	$(call stamp,$(PLACED_DB) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS) \
+	$(call stamp,$(PLACED_DB) $(SETUP) $(SDC_FILES) $(FLOW_SETTINGS_FILES) \
 	  $(addprefix $(PROJECT_DIR)/flow/,cts.tcl stage.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/route.sha: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,route.tcl stage.tcl),$(TOOL_VERSIONS))
+	$(call stamp,$(CTS_DB) $(SETUP) $(SDC_FILES) $(FLOW_ROUTE_SETTINGS) $(addprefix $(PROJECT_DIR)/flow/,route.tcl stage.tcl),$(TOOL_VERSIONS))
 
 $(STAMP_DIR)/final.sha: $(ROUTED_DB) FORCE
 	$(call stamp,$(ROUTED_DB) $(SETUP) $(SDC_FILES) $(addprefix $(PROJECT_DIR)/flow/,finish.tcl stage.tcl),$(TOOL_VERSIONS))

@@ -23,6 +23,7 @@ source $rc_script
 # it). Boxes are in um from the core's lower left corner. Settings without
 # placement_regions have none.
 set placement_regions {}
+set spare_groups {}
 source $settings_file
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -62,6 +63,15 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set density 0.60
 global_placement -density $density
 save_stage global
+
+# Spare cells
+# A build's settings may list spare groups, which are placed once the first
+# placement shows where each unit's registers gather.
+if {[llength $spare_groups] > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+  place_spare_groups
+  save_stage spares
+}
 
 # Scan chains
 stitch_scan_chains

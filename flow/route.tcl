@@ -38,7 +38,7 @@ write_summary [file join $stage_dir tld_global_summary.txt] SS {SS FF}
 global_route -start_incremental
 keep_port_buffers
 repair_design
-repair_timing -setup
+repair_setup_with_margins
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental

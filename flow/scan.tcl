@@ -91,10 +91,17 @@ proc stitch_scan_chains {} {
   global scan_chain_count scan_chain_clocks
   set block [ord::get_db_block]
   set flops {}
+  set spares 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict lappend flops [scan_clock_of $inst] $inst
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
     }
+    dict lappend flops [scan_clock_of $inst] $inst
+  }
+  if {$spares > 0} {
+    puts "scan: $spares spare flops left off the chains"
   }
   foreach clock [dict keys $flops] {
     if {$clock ni $scan_chain_clocks} {

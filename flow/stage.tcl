@@ -37,6 +37,9 @@ proc port_cells {bterm} {
 }
 
 proc keep_port_buffers {} {
+  global settings_file
+  set port_buffer_master BUFx4_ASAP7_75t_R
+  source $settings_file
   set added 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -49,7 +52,7 @@ proc keep_port_buffers {} {
       }
     }
     if {$bare} {
-      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer_master -buffer_name port_buffer -net_name port_net
       incr added
     }
     foreach inst [port_cells $bterm] {
@@ -147,4 +150,46 @@ proc write_summary {path setup_corner hold_corners} {
   }
   puts $summary [format "cell_area_um2 %.1f" $area]
   close $summary
+}
+
+# Repair margins
+# A build's settings may give the registers of one path group a setup
+# margin of their own while setup is repaired (repair_margins: register
+# patterns and the clock uncertainty in ps at their clock pins, the SDC's
+# 35 ps and the margin), so that the group's cells are sized before its
+# paths meet. The uncertainty is taken off again after the repair.
+proc repair_margin_pins {patterns} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+proc repair_setup_with_margins {} {
+  global settings_file
+  set repair_margins {}
+  source $settings_file
+  set margin_pins {}
+  foreach {patterns uncertainty} $repair_margins {
+    set pins [repair_margin_pins $patterns]
+    if {[llength $pins] == 0} {
+      error "no register matches $patterns"
+    }
+    set_clock_uncertainty -setup $uncertainty $pins
+    puts "repair: setup uncertainty $uncertainty ps at [llength $pins] registers of $patterns"
+    lappend margin_pins {*}$pins
+  }
+  repair_timing -setup
+  if {[llength $margin_pins] > 0} {
+    unset_clock_uncertainty -setup $margin_pins
+  }
 }
