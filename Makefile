@@ -35,6 +35,7 @@ include tools/equiv_revisions.mk
 include checks/drop_share.mk
 include checks/clock_gates.mk
 include flow/timing_study.mk
+include flow/slack_gap.mk
 
 .PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout \
   ci-spare-layout cases-check
@@ -121,7 +122,7 @@ readme-picture: $(LAYOUT_PICTURE)
 # of the released layouts runs last, so that no two streams build one file.
 SIGNOFF_STREAMS ?= 2
 SIGNOFF_RUNS := signoff-tld signoff-tld_eco signoff-tld_compact signoff-tld_fast signoff-tld_gated
-.PHONY: signoff signoff-sources $(SIGNOFF_RUNS) own-checks handoff-checks released-check
+.PHONY: signoff signoff-sources $(SIGNOFF_RUNS) signoff-tld_spare own-checks handoff-checks released-check
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) signoff-sources || exit 1; \
@@ -160,6 +161,10 @@ signoff-tld_gated:
 	$(call signoff_stream,tld_gated,\
 	  gated-handoff gated-own-checks gated-equiv gated-equiv-rtl gated-check-drop gated-function,\
 	  $(GATED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(GATED_SIGNOFF_FLAGS))
+
+signoff-tld_spare:
+	$(call signoff_stream,tld_spare,spare-handoff spare-own-checks spare-equiv spare-check-drop,\
+	  $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SPARE_SIGNOFF_FLAGS))
 
 # Releases 1.0 to 4.0 still come out as released: their final DEFs and
 # netlists equal those of run 010 (1.0, 1.1), run 013 (2.0), run 017 (3.0)

@@ -31,6 +31,12 @@ write_spef $spef
 foreach corner $timing_corners {
   read_spef -corner $corner $spef
 }
+
+# Port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before extraction,
+# they picked a register up to 40 ps off the extracted mean, and the read ID
+# match read 27 ps worse than in sign-off. They are read again here.
+read_sdc $func_sdc
 set report [file join $stage_dir tld_final_timing.rpt]
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -corner SS -group_path_count 5 -digits 1 >> $report

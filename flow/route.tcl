@@ -27,6 +27,18 @@ global_route -congestion_report_file $congestion_report -verbose
 save_stage global
 
 estimate_parasitics -global_routing
+
+# Port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, here before any wire was
+# estimated. A build's settings may have them read again on the global
+# routes (constraints_on_routes), so that repair does not chase port paths
+# against a register far from the mean.
+set constraints_on_routes 0
+source $settings_file
+if {$constraints_on_routes} {
+  read_tree_constraints
+  estimate_parasitics -global_routing
+}
 set report [file join $stage_dir tld_global_timing.rpt]
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $report

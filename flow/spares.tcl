@@ -238,17 +238,21 @@ proc place_spare_groups {} {
     }
     $low_net setDoNotTouch 1
 
-    # The read table's region takes the groups that stand in it
+    # The read table's region takes the group cells that stand in it
     foreach region $placement_regions {
       lassign $region region_name patterns box
       lassign $box x0 y0 x1 y1
-      set inside [expr {$x >= [$core xMin] + [ord::microns_to_dbu $x0] && $x <= [$core xMin] + [ord::microns_to_dbu $x1]
-        && $y >= [$core yMin] + [ord::microns_to_dbu $y0] && $y <= [$core yMin] + [ord::microns_to_dbu $y1]}]
-      if {!$inside} continue
+      set x0 [expr {[$core xMin] + [ord::microns_to_dbu $x0]}]
+      set x1 [expr {[$core xMin] + [ord::microns_to_dbu $x1]}]
+      set y0 [expr {[$core yMin] + [ord::microns_to_dbu $y0]}]
+      set y1 [expr {[$core yMin] + [ord::microns_to_dbu $y1]}]
       set db_group [$block findGroup $region_name]
       foreach cell $cells {
-        $db_group addInst [lindex $cell 1]
-        incr region_members
+        set bbox [[lindex $cell 1] getBBox]
+        if {[$bbox xMin] >= $x0 && [$bbox xMax] <= $x1 && [$bbox yMin] >= $y0 && [$bbox yMax] <= $y1} {
+          $db_group addInst [lindex $cell 1]
+          incr region_members
+        }
       }
     }
     incr group_index

@@ -174,10 +174,16 @@ proc repair_margin_pins {patterns} {
   return $pins
 }
 
+# The margins come in a second repair, after the real misses are mended:
+# with a margin on paths that cannot be mended (the read ID match's), the
+# repair gave up early and left other groups unrepaired.
 proc repair_setup_with_margins {} {
   global settings_file
   set repair_margins {}
   source $settings_file
+  repair_timing -setup
+  if {[llength $repair_margins] == 0} return
+
   set margin_pins {}
   foreach {patterns uncertainty} $repair_margins {
     set pins [repair_margin_pins $patterns]
@@ -189,7 +195,5 @@ proc repair_setup_with_margins {} {
     lappend margin_pins {*}$pins
   }
   repair_timing -setup
-  if {[llength $margin_pins] > 0} {
-    unset_clock_uncertainty -setup $margin_pins
-  }
+  unset_clock_uncertainty -setup $margin_pins
 }

@@ -52,6 +52,10 @@ if {$spef ne ""} {
   }
 }
 
+# The port budgets' reference register is picked when the constraints are
+# read, so they are read again on the parasitics.
+read_sdc $func_sdc
+
 # Path groups
 # Each failing endpoint goes to the first rule that its worst path meets.
 # From and to are name patterns of the start and end points (a register

@@ -82,3 +82,11 @@ set repair_margins {
 # 4.0's resized BUFx6f, and the read ID match missed by 28 ps on global
 # routes.
 set port_buffer_master BUFx6f_ASAP7_75t_SL
+
+# Port budget reference
+# The constraints pick the register nearest the mean clock arrival when
+# they are read, and the routing stage read them before any wire was
+# estimated. On the first layouts with spares that register sat up to 40 ps
+# off the mean on global routes, and repair chased read ID match misses that
+# sign-off does not see (27 ps apart on layout E).
+set constraints_on_routes 1
