@@ -171,3 +171,12 @@ spare-plan-check:
 	$(call run_layout_in,flow/spare_plan.tcl,$(SPARE_FLOW)/plan/spare_plan.log,$(SPARE_FLOW),\
 	  FLOW_SETTINGS=$(SPARE_SETTINGS) SPARE_PLAN_DB=$(SPARE_PLAN_DB) SPARE_PLAN_OUT=$(SPARE_FLOW)/plan/spare_groups.tcl)
 	diff flow/settings/spare_groups.tcl $(SPARE_FLOW)/plan/spare_groups.tcl
+
+# Picture of the spare groups on the final layout, the integration notes'
+SPARE_GROUPS_PICTURE := $(SPARE_FLOW)/final/tld_spares.png
+$(SPARE_GROUPS_PICTURE): $(SPARE_FINAL_DEF) $(PROJECT_DIR)/flow/spare_picture.tcl
+	$(call run_highlight_picture,$<,$@,$(SPARE_FLOW),flow/spare_picture.tcl)
+
+.PHONY: spare-groups-picture
+spare-groups-picture: $(SPARE_GROUPS_PICTURE)
+	convert $(SPARE_GROUPS_PICTURE) -resize 560x -colors 64 -strip doc/tld_spare_groups.png

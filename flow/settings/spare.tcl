@@ -66,13 +66,16 @@ set pair_gate_target {
   30
 }
 
-# Line read margin
+# Repair margins
 # The repair stopped sizing the line read once it met, which left an RVT
-# AO222x2 behind a BUFx2 with 15 loads on it in release 4.0. While setup is
-# repaired after the trees and on global routes, the registers that capture
-# the line get 30 ps more uncertainty than the SDC's 35 ps.
+# AO222x2 behind a BUFx2 with 15 loads on it in release 4.0. After the trees
+# and on global routes, a second setup repair gives the registers that
+# capture the line 30 ps more uncertainty than the SDC's 35 ps, and the read
+# table's order registers 15 ps more: the read ID match then ended at
+# +15.2 ps on the final layout, against +8.8 ps without its margin (run 025).
 set repair_margins {
   {u_aligner.queue?[0-9]* u_aligner.preload?[0-9]*} 65
+  {u_prefetch.entry_order*} 50
 }
 
 # Port buffers
