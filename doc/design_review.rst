@@ -495,3 +495,87 @@ fixed before the level was built.
      - ``make gate-assertions``, ``make xcheck-workload-r11`` and the port
        comparison of revision 1.2 against revision 1.1 (``make
        port-compare``).
+
+Spare cells and margin (release 4.1)
+------------------------------------
+
+The plan of release 4.1 (revision 1.2 laid out again with spare cells, and
+the line read's margin won back) was reviewed by working cases through it
+with the requirements, the whole plan, the kit's Liberty and LEF and the
+sign-off command's notes: the flow from global placement to the final layout
+with spares in it, sign-off's setup check on the placed database, a later
+metal change that takes a spare flip-flop, a group's area from the kit's
+cells, the reach inside a pair channel, and the pair pins' move against
+every path that ends at them. Power, drop, the SLVT share, the cell ceiling,
+hold at FF, scan and the proofs were found unaffected. Five faults were
+shown, and the plan was fixed before the level was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - Some 75 spare flip-flops with their clock pins on a tie cell. The
+       timer reports every register clock pin that no clock reaches, so
+       sign-off's ``constrained`` item fails on the placed layout already,
+       in CI's early run.
+     - high
+     - Each spare flip-flop's clock pin joins ``clk`` ahead of the tree, on
+       no gate, with D, SI and SE tied low, and the flip-flops are left free
+       for the tree builder.
+     - ``signoff run --early`` on the level's placed layout in CI, sign-off
+       ``timing`` of ``tld_spare``, and the spare check's clock rule
+       (fault ``gated`` of ``make spare-check-fault``).
+   * - H2
+     - Release 4.0's pair pins arrive 62 ps after the capturing aligner
+       register, through a 107 ps gate stage. The same pins capture the
+       fetch select at ``addr_in`` and ``ce_in`` and the write fan-out from
+       the R register to the 16 macros' data inputs, which the plan had not
+       read, so any of those under the move fails.
+     - high
+     - Release 4.0's slack into the macros is recorded first; the pins aim
+       about 30 ps after the capturing registers' mean, each gate behind a
+       clock buffer of its own; the four groups are read on the first
+       layout with trees; the attachment and the line read's repair margin
+       sit behind the level's settings.
+     - Run 024 (release 4.0's groups before any change), the timing study
+       by group on each layout of run 025, and sign-off ``timing`` of
+       ``tld_spare``.
+   * - H3
+     - The tree and every repair after it add buffers and legalize again,
+       which shifts the row neighbours of each new buffer. Leaf buffers
+       land at register clusters, where the plan puts a group for each
+       unit, so a spare moves on every full build and a later
+       ``base_layers`` comparison starts from a moving base.
+     - high
+     - Each spare and tie cell is set FIRM as soon as the script has put it
+       on its sites, and the check compares from that database.
+     - ``make spare-check-final`` on the final layout of ``tld_spare``
+       (fault ``spare_moved`` in sign-off ``faults``).
+   * - H4
+     - A thirteen-cell group of the listed kinds at x1 RVT is about 1.57
+       um2 in the kit, so the plan's 180 um2 and half a point of
+       utilization did not follow from the cells.
+     - low
+     - The area, count and utilization are derived from the committed
+       group list and the kit's LEF sizes.
+     - The spare check's counts by kind and area, and the floorplan
+       check's utilization with and without spares.
+   * - H5
+     - A 16 um square is 16 um across along the routing grid, and a 12 um
+       pair channel with macro pins on both 42 um sides got no group, so
+       the write data buffers and read mux legs there were over 20 um from
+       a spare; the read table's region got none either.
+     - low
+     - Each pair channel holds small groups, the north strip's groups in
+       the read table's region are made its members, and the reach is a
+       grid distance checked on every cell. One group at mid-height left
+       the channels' ends 21 um away (run 025), so each channel has two, at
+       a quarter and three quarters of its height.
+     - The spare check's reach on the placed and final layouts of
+       ``tld_spare`` (17 um at most).

@@ -520,10 +520,13 @@ shadow banks' clock pins, FF (8)            141 to 152 ps          131 to 170 ps
 
 In release 3.0 the macros' clock pins hung on the register tree's leaves.
 In release 4.0 each gate and its buffer stand beside the macros they
-clock, and the gate is hung on the register tree where the macro pins meet
-the arrival of the registers that load their read data, so the spread of
-the macro pins follows their registers (plan, section Macro clock gating;
-run 020). The insertion is inside the block and already in the models'
+clock, and the gate is hung on the register tree near the arrival of the
+registers that load their read data. On the final layout the gate stage
+takes 90 to 100 ps, and the buffer macros' clock pins (SS, late) lie from
+38.8 ps before to 18.1 ps after the mean arrival of the 1,059 aligner queue
+and preload registers, against 8.6 ps before to 11.7 ps after in release
+3.0 (plan, section Macro clock gating; runs 020 and 024). Pair 6, the
+latest, launches the worst line read. The insertion is inside the block and already in the models'
 arcs; the chip does not see it.
 
 The models are written at release 3.0's periods. The table gives, by

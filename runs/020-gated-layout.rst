@@ -40,8 +40,11 @@ other internal         +11.5         +9.2
 The pair gates' enables came out at +12.2 ps, under the plan's +30 ps, since
 the gate stage took 100 to 110 ps where a gate's input slew was 50 to 60 ps
 (the mid-level tree nets that the gates hang on carry up to 46 fF). The
-line read's worst path had the same launch as in release 3.0 (macro pin at
-265.2 ps in both) and lost in its logic, which synthesis built differently.
+line read's worst path had the same launch as in release 3.0 on this first
+layout after the clock stage (macro pin at 265.2 ps in both) and lost in its
+logic, which synthesis built differently. That does not hold for the final
+layout, whose worst line read launches 21 ps later than release 3.0's (run
+024).
 The read ID match was the worst group, as in release 3.0. Routing went on,
 since every miss was a port path of one group.
 
@@ -128,9 +131,12 @@ The final layout of try E (DEF sha256 55cdcdb5, commit 9a80d76)::
 Its worst path is now a line read, from pair 6's macro through 12 cells to
 the aligner's queue (+3.8 ps). The pair's gate hangs on a tree net that
 drives 36.5 fF, so the gate sees 50 ps of slew and the stage takes 107 ps,
-and the macro pin arrives at 286 ps, 62 ps after the queue register that
-captures. Release 3.0's macro pins came about 40 ps after the aligner's
-registers too, with the line read at +64.8 ps there; here the path's cells
+and the macro pin arrives at 286 ps (late) against 224 ps (early) at the
+queue register that captures. Counted the same way, release 3.0's worst
+line read had 265 against 218 ps. Against the mean arrival of the 1,059
+aligner queue and preload registers (SS, late), pair 6's pins come 16.8 and
+18.1 ps after it, and release 3.0's pair 3 pins 10.1 and 11.0 ps after it
+(run 024). The line read was at +64.8 ps in release 3.0; here the path's cells
 are slower (an AO222x2 of RVT at 109 ps behind a BUFx2 with 15 loads),
 which the repair left since the path met. Sign-off reads the whole layout
 at +12.0 ps.

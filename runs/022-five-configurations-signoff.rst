@@ -148,13 +148,16 @@ total                 +28.8        +3.8
 
 The index accumulator, shadow compare and write fan-out have no endpoint
 within 150 ps in either. Release 3.0's clock-gate enable group holds its
-ten old gates' enables. The line read lost 61 ps: run 020 found its launch
-unchanged (the macro pin at 265.2 ps in both layouts after the clock
-stage) and the loss in its logic, which this synthesis built differently
-(960.8 against 908.6 ps of data path). Sign-off's setup slack is +12.0 ps,
-8.2 ps more than the flow's +3.8 ps; in release 3.0 the two agreed within
-0.5 ps. We did not trace which endpoint sign-off finds worst or why the two
-timers differ more here.
+ten old gates' enables. The line read lost 61 ps. On the final layouts its
+worst path launches 21 ps later than in release 3.0 (pair 6's macro pin at
+286.2 ps against pair 3's at 265.0 ps, SS, late), and its logic after the
+macro output is 51 ps slower (719.9 against 668.5 ps); a later capture, more
+pessimism removal and a shorter setup time give 13 ps back. Sign-off's setup
+slack is +12.0 ps, 8.2 ps more than the flow's +3.8 ps, at the same endpoint
+(``u_aligner.queue[77]``). Most of it is the extraction: the flow's gives the
+data nets more capacitance than sign-off's, which costs the short-wired path
+from pair 6 7.2 ps. These figures were added after run 024 traced them
+(``make slack-gap``, ``make line-read-launch``).
 
 Not checked here: the chip's own drop at 938 MHz, and the macros' power and
 timing, which rest on typical views and the specification's figures.
