@@ -54,7 +54,8 @@ if {[info exists ::env(CHECK_SPEF)]} {
       set net [get_nets -quiet -of_objects $port]
       set cell port
     }
-    if {[llength $net] != 1} {
+    # An output on no net (a spare cell's) reads as NULL here.
+    if {[llength $net] != 1 || $net eq "NULL"} {
       puts "handoff_netlist: driver $name - $cell 0 0"
       continue
     }

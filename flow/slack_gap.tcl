@@ -472,16 +472,26 @@ foreach {start end} $key_paths {
   # Stage by stage, this timer with each extraction
   puts $report ""
   puts $report [format "  %-58s %8s %8s %7s %7s %7s" "pin (data path)" "flow ps" "so ps" "diff" "cap fl" "cap so"]
+  # The two extractions can pick different worst paths into one endpoint;
+  # those are then not compared stage by stage, and the report says so.
   set flow_points [dict get $this_flow launch_points]
   set signoff_points [dict get $this_signoff launch_points]
-  if {[llength $flow_points] != [llength $signoff_points]} {
-    gap_fail "the two extractions give paths of different lengths $start -> $end"
-  }
-  set total 0.0
+  set same [expr {[llength $flow_points] == [llength $signoff_points]}]
+  set first_difference ""
   foreach a $flow_points b $signoff_points {
     if {[lindex $a 2] ne [lindex $b 2]} {
-      gap_fail "the two extractions give different pins on $start -> $end: [lindex $a 2], [lindex $b 2]"
+      set same 0
+      if {$first_difference eq ""} {
+        set first_difference "[lindex $a 2] and [lindex $b 2]"
+      }
     }
+  }
+  if {!$same} {
+    puts $report "  not compared stage by stage: the two extractions take different paths"
+    puts $report "  (first apart at $first_difference)"
+    continue
+  }
+  foreach a $flow_points b $signoff_points {
     set diff [expr {[lindex $a 0] - [lindex $b 0]}]
     puts $report [format "  %-58s %8.2f %8.2f %7.2f %7s %7s" [lindex $a 2] [lindex $a 0] [lindex $b 0] $diff \
       [lindex $a 4] [lindex $b 4]]
