@@ -583,6 +583,35 @@ def region_of(x, y, channels):
     return "rows"
 
 
+def place_of(x, y, channels, bands, west_edge):
+    # Where a group stands in the floorplan: a pair channel, the strip west
+    # of the macros, or a band between the macro rows.
+    if region_of(x, y, channels) != "rows":
+        return "pair channels"
+    if x < west_edge:
+        return "west strip"
+    for label, y0, y1 in bands:
+        if y0 <= y < y1:
+            return label
+    return "beside the macro rows"
+
+
+def macro_bands(layout, macros):
+    rows = {}
+    for component in layout["components"].values():
+        if component["master"] not in ("fakeram_256x64", "fakeram7_256x34") or component["place"] is None:
+            continue
+        x, y, width, height = cell_box(component, macros, layout["dbu"])
+        rows.setdefault((component["master"], round(y, 3)), []).append((x, y, y + height))
+    if len(rows) != 3:
+        stop(f"parse: {len(rows)} macro rows, not three")
+    shadow, lower, upper = sorted(((key[1], max(top for _, _, top in boxes)) for key, boxes in rows.items()))
+    west_edge = min(x for boxes in rows.values() for x, _, _ in boxes)
+    bands = (("above the shadow row", shadow[1], lower[0]), ("between the buffer rows", lower[1], upper[0]),
+             ("north strip", upper[1], math.inf))
+    return bands, west_edge
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", required=True, help="DEF written when the spares were legalized")
@@ -783,6 +812,23 @@ def main():
     for kind, distances in sorted(by_region.items()):
         print(f"  {kind:14s} {len(distances):6d} cells, max {max(distances):6.2f} um, "
               f"99th percentile {distances[max(0, math.ceil(0.99 * len(distances)) - 1)]:6.2f} um")
+    # Groups and reach by place
+    bands, west_edge = macro_bands(layout, macros)
+    places = {}
+    for group, gx, gy in group_centres:
+        place = place_of(gx, gy, channels, bands, west_edge)
+        entry = places.setdefault(place, [0, 0, 0.0])
+        entry[0] += 1
+        entry[1] += len(centres[group])
+    for distance, name, group, x, y in reach:
+        place = place_of(x, y, channels, bands, west_edge)
+        entry = places.setdefault(place, [0, 0, 0.0])
+        entry[2] = max(entry[2], distance)
+    print()
+    print(f"{'place':26s} {'groups':>6s} {'spares':>6s} {'reach max um':>12s}")
+    for place, (group_count, spare_count, distance) in sorted(places.items()):
+        print(f"{place:26s} {group_count:6d} {spare_count:6d} {distance:12.2f}")
+
     beyond = [entry for entry in reach if entry[0] > args.reach_limit]
     if beyond:
         places = {}

@@ -19,5 +19,7 @@ if {$spares == 0} {
 puts "spare_picture: $spares spare cells"
 
 select -type Inst -name spare_* -highlight 0
-save_image -resolution 0.25 -display_option {Nets/* false} -display_option {Instances/Physical/* false} \
-  -display_option {Instances/StdCells/* false} $::env(PICTURE_PNG)
+set box [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+save_image -area $area -resolution 0.2 -display_option {Nets/* false} \
+  -display_option {Instances/Physical/* false} $::env(PICTURE_PNG)
