@@ -89,3 +89,21 @@ tld_gated,setup_slack_ns,0.012005
 tld_gated,synth_cells,49228
 tld_gated,timed_endpoints,55645
 tld_gated,wire_length_um,617749
+tld_spare,bench_branch_request_cycles,5
+tld_spare,bench_indices_per_cycle,3.41
+tld_spare,bench_line_bound_records_per_cycle,0.77
+tld_spare,bench_slow_indices_per_cycle,2.06
+tld_spare,bench_target_record_cycles,5
+tld_spare,bench_tile_switch_cycles,0
+tld_spare,cell_area_um2,8992.2
+tld_spare,core_area_um2,34226.6
+tld_spare,die_area_um2,35857.5
+tld_spare,excepted_endpoints,0
+tld_spare,exceptions,1
+tld_spare,hold_slack_ns,0.008835
+tld_spare,period_ns,1.066
+tld_spare,power_mw,70.4153
+tld_spare,setup_slack_ns,0.012506
+tld_spare,synth_cells,49228
+tld_spare,timed_endpoints,55645
+tld_spare,wire_length_um,614045
