@@ -2,8 +2,9 @@
 #
 #   make ci        what CI runs on every landing
 #   make signoff   release 1.0, revision 1.1, the compact derivative, the
-#                  938 MHz grade and the clock-gated grade (revision 1.2)
-#                  from a clean checkout to GDS, then the sign-off of all five
+#                  938 MHz grade, the clock-gated grade (revision 1.2) and its
+#                  spare-cell layout from a clean checkout to GDS, then the
+#                  sign-off of all six
 #   make model     the Murphi models (outside CI)
 
 .DEFAULT_GOAL := ci
@@ -121,8 +122,11 @@ readme-picture: $(LAYOUT_PICTURE)
 # sources that several configurations share are made first, and the check
 # of the released layouts runs last, so that no two streams build one file.
 SIGNOFF_STREAMS ?= 2
-SIGNOFF_RUNS := signoff-tld signoff-tld_eco signoff-tld_compact signoff-tld_fast signoff-tld_gated
-.PHONY: signoff signoff-sources $(SIGNOFF_RUNS) signoff-tld_spare own-checks handoff-checks released-check
+# Longest first, from each configuration's build and sign-off minutes in
+# run 026 (the spare level's from run 025's first whole run): make starts
+# them in this order and the next one as a stream frees.
+SIGNOFF_RUNS := signoff-tld_spare signoff-tld_gated signoff-tld_fast signoff-tld_compact signoff-tld signoff-tld_eco
+.PHONY: signoff signoff-sources $(SIGNOFF_RUNS) own-checks handoff-checks released-check
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) signoff-sources || exit 1; \
