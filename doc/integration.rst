@@ -591,3 +591,171 @@ synthesis's choice and not held by any constraint, so a later synthesis
 may move it again. ``tile_cmd_tile[5]``, which lost the most of any single
 tile-command port in release 3.0, has +579.2 ps in release 4.0 (3.0:
 +504.3 ps, 2.0 at 1.25 ns: +693.0 ps).
+
+Release 4.1, revision 1.2 with spare cells
+------------------------------------------
+
+Release 4.1 is revision 1.2 at ``clk`` 1.066 ns and ``cfg_clk`` 2.132 ns,
+laid out again with spare cells for metal-only changes. Its function,
+registers, ``ID`` (0x544C4402), latencies in cycles, ports, pins, outline,
+supply straps, port budgets and constraints are release 4.0's. It was laid
+out afresh from release 4.0's synthesis, so its views replace release 4.0's
+as a whole, and it replaces release 4.0 as the grade's base for the chip.
+``make spare-handoff`` builds them into ``build/spare/handoff`` and runs the
+same checks as on release 4.0's views, against its own pin table (pin table
+of release 4.1), whose pins equal release 4.0's. Figures in this section
+come from run 025 and the level's first whole sign-off run, unless a line
+says otherwise.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 1,149 spare cells in 97 groups, 135.2 um2 or 1.50% of the
+standard-cell area of the final layout. Every instance is named
+``spare_gNNN_KIND`` (``spare_g041_nand2``, say), so a ``[frozen]`` table or
+a script can find them by pattern.
+
+=========  ====================  ==========  =============  =======  ========
+kind       cell                  full group  channel group  count    area um2
+=========  ====================  ==========  =============  =======  ========
+``tiehi``  TIEHIx1                1          0              81       3.5
+``tielo``  TIELOx1                1          1              97       4.2
+``inv``    INVx1                  1          1              97       4.2
+``nand2``  NAND2x1                1          1              97       8.5
+``nor2``   NOR2x1                 1          1              97       8.5
+``aoi21``  AOI21x1                1          0              81       9.4
+``oai21``  OAI21x1                1          0              81       9.4
+``aoi22``  AOI22x1                1          1              97       14.1
+``xor2``   XOR2x1                 1          0              81       14.2
+``xnor2``  XNOR2x1                1          0              81       14.2
+``flop``   SDFHx1                 1          0              81       29.5
+``buf2``   BUFx2                  1          1              97       7.1
+``buf4``   BUFx4                  1          0              81       8.3
+=========  ====================  ==========  =============  =======  ========
+
+The cells are RVT, but in every other group the NAND2 and the BUFx4 are LVT
+(88 cells), since a metal change cannot move a threshold later. There are
+81 full groups of thirteen cells: one in each 16 um square that has at
+least 48 um2 of rows, and one beside the registers of each unit
+(configuration registers, decoder, shadow, prefetcher, aligner). Each pair
+channel holds two channel groups of six cells, at a quarter and three
+quarters of its height. The group list is ``flow/settings/spare_groups.tcl``,
+generated from the floorplan by ``flow/spare_plan.tcl``.
+
+==========================  ======  ======  ====================
+place                       groups  spares  farthest cell (um)
+==========================  ======  ======  ====================
+west strip                  21      273     16.7
+north strip                 11      143     16.1
+between the buffer rows     11      143     15.4
+above the shadow row        9       117     15.7
+beside the macro rows       27      351     16.0
+pair channels               18      122     15.1
+==========================  ======  ======  ====================
+
+The last column is the largest grid distance (x plus y) from a logic cell to
+the nearest group's centre; no cell is more than 16.71 um from one. The 78
+spare cells that stand in the read table's placement region belong to it.
+
+.. image:: tld_spare_groups.png
+   :width: 560
+   :alt: spare groups of release 4.1, highlighted on the routed layout
+
+How a metal-only change uses them:
+
+* A gate: the spare's inputs are taken off its group's tie net
+  (``spare_gNNN_low``) and joined to the signals, and its output to the
+  load. Only wires and vias change.
+* A flip-flop: its clock pin is already on an ungated ``clk`` leaf of the
+  tree, so a change adds no clock sink. D is joined to the new logic and QN
+  to the load. SE and SI stay on the tie net, so the flip-flop stays off
+  the scan chains; a synchronous reset takes the group's NAND2 or NOR2.
+* A tie swap: a reset value or an ``ID`` bit moves from the group's TIELO to
+  its TIEHI.
+* A hold or slew fix takes the BUFx2 or BUFx4.
+
+Every spare and tie cell was set FIRM as soon as it stood on its sites, and
+``make spare-check-final`` shows that none moved, changed size or kind
+between then and the final layout, so a later change compared by
+sign-off's ``[frozen]`` table with ``base_layers`` kept starts from a base
+that the build does not move.
+
+Timing, power and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads setup at +12.5 ps at SS (release 4.0: +12.0 ps), at the read
+ID match, and hold at +21.5 ps at SS and +8.8 ps at FF (+28.5 and +6.8 ps).
+The flow's timing of the final layout by group, setup at SS:
+
+========================  ===========  ===========
+group                     release 4.0  release 4.1
+========================  ===========  ===========
+line read                 +3.8 ps      +67.4 ps
+read ID match             +11.9 ps     +15.2 ps
+record-length loop        +45.9 ps     +46.2 ps
+write fan-out             +180.3 ps    +146.9 ps
+fetch select at macros    +97.8 ps     +115.1 ps
+clock-gate enable         +76.9 ps     +105.2 ps
+port paths                +13.4 ps     +34.4 ps
+other internal            +14.2 ps     +31.0 ps
+========================  ===========  ===========
+
+Each pair gate now hangs behind a clock buffer of its own, so its clock pin
+sees 16 to 17 ps of slew and the stage takes 79 to 90 ps. The buffer
+macros' clock pins lie 5.4 to 23.1 ps after the mean arrival of the
+aligner registers that capture the line (release 4.0: 38.8 ps before to
+18.1 ps after). Most of the line read's gain came from its repair margin:
+its worst path has 644 ps of logic after the macro output, against 720 ps.
+
+Power at TT on the sustained workload at 1.066 ns is 70.4 mW (release 4.0:
+70.0 mW). The 81 spare flip-flops on the ``clk`` tree draw 0.09 mW and the
+clock buffers 0.12 mW more; the rest is the repair's larger cells. The
+block's static drop is 0.64% on VDD and 0.61% on VSS (0.69% and 0.65%),
+within the block's share of 1.22% and 1.14% (``spare-check-drop``).
+
+Clock insertion, as sign-off reports the mean arrival at the registers and
+as ``make handoff-macro-clock`` reads the arrival at each macro's clock pin
+(both releases' views read the same way for this table):
+
+==========================================  =====================  =====================
+item                                        release 4.0            release 4.1
+==========================================  =====================  =====================
+mean insertion, ``clk``                     230 ps SS, 133 ps FF   232 ps SS, 136 ps FF
+mean insertion, ``cfg_clk``                 230 ps SS, 128 ps FF   246 ps SS, 137 ps FF
+buffer macros' clock pins, SS (16)          204 to 261 ps          251 to 269 ps
+shadow banks' clock pins, SS (8)            225 to 267 ps          228 to 250 ps
+buffer macros' clock pins, FF (16)          125 to 158 ps          145 to 153 ps
+shadow banks' clock pins, FF (8)            131 to 170 ps          135 to 150 ps
+==========================================  =====================  =====================
+
+Arcs that moved
+~~~~~~~~~~~~~~~
+
+As for release 4.0, ``checks/port_slack_diff.py`` reads the two builds'
+``handoff-check-timing`` results; these slacks count from the clock ports
+and include the clock insertion, and sign-off's slack check, which counts
+the budgets from the registers' mean arrival, passes on every port.
+
+======================  ============  ========  ==========  ==========  ================================
+interface               check         clock     4.0 worst   4.1 worst   largest loss of one port
+======================  ============  ========  ==========  ==========  ================================
+fabric read port        setup at SS   clk       -123.3 ps   -93.2 ps    91.0 ps, ``m_axi_arid[3]``
+fabric read port        setup at SS   cfg_clk   -172.0 ps   -129.5 ps   none
+tile commands           setup at SS   clk       +47.0 ps    +9.6 ps     99.0 ps, ``tile_cmd_addr[23]``
+tile commands           setup at SS   cfg_clk   +8.2 ps     -26.8 ps    35.0 ps, ``tile_cmd_ready``
+configuration port      setup at SS   cfg_clk   +597.0 ps   +486.4 ps   110.6 ps, ``s_axil_wready``
+index link              setup at SS   clk       +90.8 ps    +81.4 ps    35.0 ps, ``idx_data[47]``
+state link              setup at SS   clk       +80.6 ps    +26.3 ps    54.3 ps, ``state_valid``
+state link              setup at SS   cfg_clk   +63.4 ps    -6.6 ps     70.0 ps, ``state_valid``
+scan                    setup at SS   clk       -75.0 ps    -81.2 ps    85.5 ps, ``scan_out[8]``
+fabric read port        hold at FF    clk       -111.0 ps   -96.9 ps    33.5 ps, ``m_axi_rresp[0]``
+tile commands           hold at FF    clk       -102.0 ps   -112.4 ps   31.7 ps, ``tile_cmd_addr[37]``
+configuration port      hold at FF    cfg_clk   -110.3 ps   -118.6 ps   17.2 ps, ``s_axil_wdata[7]``
+index link              hold at FF    clk       -89.5 ps    -99.2 ps    13.6 ps, ``idx_data[1]``
+state link              hold at FF    clk       -88.5 ps    -98.5 ps    10.0 ps, ``state_ready``
+scan                    hold at FF    clk       -79.9 ps    -82.9 ps    46.5 ps, ``scan_in[3]``
+======================  ============  ========  ==========  ==========  ================================
+
+A chip that was timed with the 4.0 models must be timed again with the 4.1
+models. The tile commands and the state link lost the most at SS (up to 99
+and 70 ps on single ports), and the fabric read port gained 30 ps.
