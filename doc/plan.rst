@@ -833,3 +833,90 @@ proof of its placed netlist and the function checks beside the other
 builds. ``make signoff`` builds and signs off all five configurations from
 a clean checkout, and checks that releases 1.0 to 3.0 still come out bit
 for bit.
+
+Spare cells for metal-only changes (release 4.1)
+------------------------------------------------
+
+Release 4.0 has no spare cells, so any change to it after its masks are made
+needs every layer again. Release 4.1 lays revision 1.2 out again on release
+4.0's outline, pins and grid with a spread of unused gates and flip-flops
+in the base layers, and wins back the line read's margin. The next change
+to the grade is planned as a metal-only change on release 4.1's routed
+database, compared by sign-off's ``[frozen]`` table with ``base_layers``
+kept.
+
+=========================  ===================================================
+item                       choice
+=========================  ===================================================
+level                      ``tld_spare`` in ``signoff/tld_spare.toml``, with
+                           release 4.0's limits unchanged
+RTL, design file           revision 1.2 as release 4.0 builds them
+build                      ``build/spare/flow``, views in
+                           ``build/spare/handoff``, settings
+                           ``flow/settings/spare.tcl``
+instance names             ``spare_gNNN_KIND``, found by pattern
+=========================  ===================================================
+
+Groups
+~~~~~~
+
+A full group holds the kinds that a metal change in this block can need:
+TIEHI and TIELO for a reset value or an ``ID`` bit, INV, NAND2, NOR2,
+AOI21, OAI21 and AOI22 for an enable, select or valid term, XOR2 and XNOR2
+for a compare or parity bit, a scan flip-flop for a new or retimed register
+bit, and BUFx2 and BUFx4 for a hold or slew fix. All are x1 or x2 and RVT,
+with the NAND2 and BUFx4 LVT in every other group. In the kit's LEF a full
+group is 5.832 um wide, 1.575 um2. A channel group holds TIELO, INV, NAND2,
+NOR2, AOI22 and BUFx2 (0.481 um2).
+
+The groups follow from the floorplan, so ``flow/spare_plan.tcl`` writes the
+list from it and the list is committed: one full group at the centre of the
+rows of each 16 um square that has at least 48 um2 of rows outside the
+pair channels, one beside the register cluster of each unit, and two
+channel groups in each pair channel, at a quarter and three quarters of its
+height. A square at the centre of its rows is at most 8 um plus 8 um from
+any of its cells along the routing grid. Channels are 42 um tall and under
+10 um wide inside their halos, so one group at mid-height leaves their ends
+21 um away; two leave about 10.5 um plus 5 um. That gives 97 groups and
+1,149 cells, 135.2 um2, about 1.5% of the cell area and 0.4 of a point of
+the core's utilization.
+
+Spares are placed after the first global placement, when each unit's
+registers have gathered. Each cell is put on free sites nearest its
+group's anchor by the script and set FIRM at once, since the tree and each
+repair legalize again around new buffers and ``dont_touch`` does not stop
+that. Every input of a spare gate is tied to its group's TIELO and every
+output left open; the gates and the tie nets are ``dont_touch``. The
+flip-flops are left free for the tree builder, with their clock pins on
+``clk`` ahead of the tree, since a clock tied low leaves an unclocked
+register that sign-off's setup check reports, and with D, SI and SE tied
+low. They stand on no scan chain; the stitching, the scan shift check and
+the floorplan check list them apart. The groups that stand in the read
+table's placement region are made its members.
+
+``checks/spare_cells.py`` reads the placed and final netlists and DEF
+against the database in which the spares were legalized: counts by kind
+and group, cells moved, resized, retyped or removed, inputs not tied to
+their group's tie cell, outputs that drive a net, flip-flop clocks not on
+an ungated ``clk`` leaf, and the reach.
+
+Margin
+~~~~~~
+
+In release 4.0 each pair gate hung on a tree net of up to 36.5 fF, so it
+saw about 50 ps of slew, the stage took about 107 ps, and the line read
+held +3.8 ps in the flow's timing. Each pair gate now gets a BUFx4 LVT of
+its own, hung on the tree net near the gate that brings the pair's clock
+pins closest to 30 ps after the mean arrival of the aligner registers that
+capture the line. The same pins capture the fetch select, the gates'
+enables and the write fan-out, which held +97.8, +76.9 and +180.3 ps in
+release 4.0 (run 024), so they can give what the line read gains.
+
+While setup is repaired after the trees and on global routes, a second
+repair after the real misses gives the registers that capture the line
+30 ps more uncertainty and the read table's order registers 15 ps more, so
+that their cells are sized before the paths meet. The order registers stay
+clocked 20 ps late, since the read ID match is the level's worst group.
+The shared scripts take the group list, the gate attachment and the
+margins from the level's settings, so releases 1.0 to 4.0 rebuild bit for
+bit.

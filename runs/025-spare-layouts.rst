@@ -40,6 +40,12 @@ path; it came back to +145 ps or more once the pins stayed put (layouts F
 and G). Put-back port buffers are now an SLVT BUFx6f on this level only
 (``port_buffer_master``).
 
+On this first layout with clock trees the four groups that share the pair
+pins read, at the clock stage on placement estimates: line read +47.1 ps,
+fetch select at the macros +117.4 ps, the gates' enables +87.9 ps and the
+write fan-out +137.9 ps, so the move of the pins left each of them room,
+and the layout went on.
+
 Layouts B and C
 ---------------
 
@@ -128,5 +134,11 @@ mean. The read ID match is G's worst group at +12.5 ps in sign-off, so
 without them it would miss by about 8 ps, and they stand at 36.2 ps from
 sign-off's mean at SS (at most 53.3 ps; release 4.0 had 47.2 ps).
 
-Not traced: the 2.7 ps by which sign-off reads G's read ID match below the
-flow.
+``make slack-gap`` on G's final layout against sign-off's timing run puts
+the line read group at +67.4 ps with the flow's extraction and +69.4 ps
+with sign-off's; its worst endpoints move by -0.3 to +13.1 ps between the
+two extractions, and on some of them the two take different macro output
+pins, which the study reports without comparing stage by stage. The whole
+layout reads +15.2 ps in the flow and +12.5 ps in sign-off, both at the
+read ID match. Not traced: those 2.7 ps, which lie on a port path that the
+study does not cover.

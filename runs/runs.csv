@@ -23,3 +23,6 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 022,2026-12-21,93ad89e,signoff,1.066,12.0,0.0,6.8,0,0,8791.5,35858,"make signoff of five configurations from a clean checkout, two streams, 64 min, peak 34.7 GB in use: tld_gated SIGNOFF PASS (29 passed, record 20/20, faults 18/18, 70.0 mW, drop 0.69%/0.65%); tld, tld_eco, tld_compact, tld_fast SIGNOFF PASS, releases 1.0 to 3.0 bit for bit"
 023,2026-12-21,13940f6,release,1.066,12.0,0.0,6.8,0,0,8791.5,35858,"release 4.0: signoff run --release of tld_gated on the run 022 build, SIGNOFF PASS, 30 passed, lock 3/3, record 20/20, faults 18/18, goals 6/6, nothing open"
 024,2026-12-22,13940f6,study,1.066,3.8,0.0,6.8,,,,35858,"release 4.0's final layout timed by group before the spare layout: write fan-out +180.3 ps, fetch select at macros +97.8 ps, clock-gate enable +76.9 ps, line read +3.8 ps (flow's extraction, SS)"
+025,2026-12-22,1ee58da,signoff,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"spare-cell level: layouts A to G, G taken (97 groups, 1,149 spare cells, reach 16.71 um; line read +67.4 ps and read ID match +15.2 ps in the flow); first whole run of tld_spare with --record SIGNOFF PASS, 29 passed, faults 19/19, 70.4 mW, drop 0.64%/0.61%"
+026,2026-12-22,e1d4f92,signoff,1.066,,,,,,,,"make signoff of five configurations from a clean checkout at six threads, each stream timed: tld 29, tld_eco 29, tld_compact 41, tld_fast 44, tld_gated 43 min; 115 min in all, peak 35.0 GB; SIGNOFF PASS each, releases 1.0 to 4.0 bit for bit"
+027,2026-12-22,d71be9d,signoff,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"make signoff of six configurations from a clean checkout beside the lock, two streams longest first, 86 min, peak 35.8 GB: SIGNOFF PASS for each (tld_spare 30 passed, lock 3/3, record 20/20, faults 19/19), releases 1.0 to 4.0 bit for bit, tld_spare's final DEF equal to run 025's"

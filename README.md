@@ -5,27 +5,32 @@ GPU's replay front end. For each tile it walks a linked list of 64-byte
 chunks over an AXI4 read port, decodes one record a cycle and sends primitive
 indices and changed draw state to the setup engine on two valid/ready links.
 It is built for ASAP7 at 800 MHz, and as a 938 MHz grade with and without
-clock gating, with eight tile contexts, 16 `fakeram_256x64` chunk-buffer macros and 8 `fakeram7_256x34`
+clock gating and with spare cells, with eight tile contexts, 16 `fakeram_256x64` chunk-buffer macros and 8 `fakeram7_256x34`
 shadow banks, on the memory release that withdrew `fakeram_256x128`.
 
-<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.0">
+<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.1">
 
-The picture is the routed block of release 4.0, the clock-gated grade (run
-022). **Release 4.0 is commit 13940f6.** It is revision 1.2: release
-3.0's function, registers, latencies in cycles, ports, pins and outline at
-`clk` 1.066 ns, with the clocks of the 24 memories and of the line state
-gated in the cycles that cannot change them, so that it draws 70.0 mW at TT
-on the sustained workload against release 3.0's 132.1 mW. **Release 3.0 is
+The picture is the routed block of release 4.1 (run 025's layout G, rebuilt
+in run 027). **Release 4.1 is the commit tagged v4.1.** It is release 4.0's
+revision 1.2 laid out again on the same outline, pins and grid with 1,149
+spare cells in 97 groups for metal-only changes, and with the line read's
+setup margin won back (+67.4 ps in the flow's timing against release 4.0's
++3.8 ps); it replaces release 4.0 as the grade's base for the chip.
+**Release 4.0 is commit 13940f6**: revision 1.2, release 3.0's function,
+registers, latencies in cycles, ports, pins and outline at `clk` 1.066 ns,
+with the clocks of the 24 memories and of the line state gated in the
+cycles that cannot change them, so that it draws 70.0 mW at TT on the
+sustained workload against release 3.0's 132.1 mW. **Release 3.0 is
 commit 357a67e** (revision 1.1's function at 938 MHz, an LPDDR5X-7500
 controller's DFI clock, on release 2.0's outline and pins), **release 2.0
 is commit e950e04** (revision 1.1's function on a die a tenth smaller),
 **release 1.1 is commit 6aced97** (the `OUTPUT_STALLS` counter at 0x02C and
 `ID` 0x544C4402, made as a functional ECO on release 1.0's routed database),
-and **release 1.0 is commit c6fcb21**. `make` still rebuilds the first four
+and **release 1.0 is commit c6fcb21**. `make` still rebuilds the first five
 bit for bit, and `make signoff` checks that. `make signoff` from a clean
-checkout gives SIGNOFF PASS for all five configurations (run 022), and
-`signoff run signoff/tld_gated.toml --release` on the release commit passes
-with nothing open (run 023).
+checkout gives SIGNOFF PASS for all six configurations (run 027), and
+`signoff run signoff/tld_spare.toml --release` is run on the release
+commit (run 028).
 
 ## Targets and results
 
@@ -43,28 +48,32 @@ the same figures. Release 4.0's come from run 022 (`make signoff` from a
 clean checkout of commit 93ad89e), whose sign-off of
 `signoff/tld_gated.toml` holds the grade's limits with power at most 75 mW
 at TT on the workload at 1.066 ns. Run 022 rebuilt releases 1.0 to 3.0 bit
-for bit and signed them off again with the same figures.
+for bit and signed them off again with the same figures. Release 4.1's come
+from run 027 (`make signoff` from a clean checkout of commit d71be9d), whose
+sign-off of `signoff/tld_spare.toml` holds release 4.0's limits unchanged;
+run 027 rebuilt releases 1.0 to 4.0 bit for bit.
 
-| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) | release 4.0 (run 022) |
-|---|---|---|---|---|---|---|
-| `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns | 1.066, 2.132 ns |
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 | +12.0 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF | +28.5 ps at SS, +6.8 ps at FF |
-| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup | +4.65 ns setup |
-| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 |
-| branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 | 5 |
-| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 | 5 |
-| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed | 49,228 synthesized; 60,997 placed |
-| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% | 10.2% | 8.3% |
-| die | at most 39,941 um2 (2.0 to 4.0: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 | release 2.0's outline and pins | release 2.0's outline and pins |
-| starting utilization | 56% (2.0 to 4.0: 62.5%), within a point | 56.0% | the same | 62.5% | 62.2% | 62.3% |
-| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS | 0.93% VDD, 0.95% VSS | 0.69% VDD, 0.65% VSS |
-| withdrawn 256x128 macro | no instance | none | none | none | none | none |
-| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| LVS, clock checks, electrical | pass | pass | pass | pass | pass | pass |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| power at TT on the workload | at most 75 mW (4.0 only) | 113.0 mW | 113.0 mW | 112.8 mW | 132.1 mW | 70.0 mW |
+| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) | release 4.0 (run 022) | release 4.1 (run 027) |
+|---|---|---|---|---|---|---|---|
+| `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns |
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 | +12.0 ps, TNS 0 | +12.5 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF | +28.5 ps at SS, +6.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF |
+| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup | +4.65 ns setup | +4.61 ns setup |
+| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 |
+| branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
+| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
+| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed | 49,228 synthesized; 60,997 placed | 49,228 synthesized; 62,666 placed, 61,517 without the 1,149 spares |
+| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% | 10.2% | 8.3% | 10.8% |
+| die | at most 39,941 um2 (2.0 to 4.1: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 | release 2.0's outline and pins | release 2.0's outline and pins | release 2.0's outline and pins |
+| starting utilization | 56% (2.0 to 4.1: 62.5%), within a point | 56.0% | the same | 62.5% | 62.2% | 62.3% | 62.3%; 67.9% placed with spares, 67.5% without |
+| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS | 0.93% VDD, 0.95% VSS | 0.69% VDD, 0.65% VSS | 0.64% VDD, 0.61% VSS |
+| withdrawn 256x128 macro | no instance | none | none | none | none | none | none |
+| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| LVS, clock checks, electrical | pass | pass | pass | pass | pass | pass | pass |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| power at TT on the workload | at most 75 mW (4.0 and 4.1) | 113.0 mW | 113.0 mW | 112.8 mW | 132.1 mW | 70.0 mW | 70.4 mW |
+| spare cells | about 78 groups, some 1,000 cells, every cell within about 16 um | none | none | none | none | none | 97 groups, 1,149 cells, 135.2 um2 (1.50% of the cell area), every cell within 16.7 um |
 
 Placed counts leave out taps and fill. The block draws 113.0 mW at TT on
 the workload in 1.0 and 1.1, and 112.8 mW in 2.0, about 96.5 mW of it in the
@@ -73,7 +82,10 @@ at their scaled powers. Release 4.0 draws 70.0 mW, 57.0 mW of it in the
 macros: sign-off counts the specification's 48.9 mW for the 24 macros
 whatever they do, and the gates cut the macros' clock pins from 60.6 to
 4.9 mW and the line state from 4.6 to 0.2 mW (integration notes, section
-Release 4.0; run 019 for release 3.0's parts). The placed count is over the estimate because eight contexts are
+Release 4.0; run 019 for release 3.0's parts). Release 4.1 draws 70.4 mW:
+its 81 spare flip-flops on the clock tree draw 0.09 mW and its clock
+buffers 0.12 mW more than release 4.0's (integration notes, section
+Release 4.1). The placed count is over the estimate because eight contexts are
 needed for the 24 macros that the requirements fix (run 001).
 
 The ECO of revision 1.1 has targets of its own in `signoff/tld_eco.toml`, on
@@ -94,7 +106,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs five jobs side by side. The first is the sign-off command's `lock`,
+It runs six jobs side by side. The first is the sign-off command's `lock`,
 `design`, `bench`, `mutants` and `coverage` checks of release 1.0
 (`signoff/tld.toml`) and revision 1.1 (`signoff/tld_eco.toml`), themselves
 side by side. The second is release 1.0's flow through placement (which
@@ -115,16 +127,22 @@ whose test enable is not `scan_en`), and its function: the sign-off
 command's `lock`, `design` and `bench` on revision 1.2, the gating
 assertions bound to revisions 1.1 and 1.2 with every case, the port trace
 of every case compared cycle for cycle between the two revisions with its
-fault, and the four-state workload run of revision 1.1.
-On commit 025fe9d it took 5 minutes 23 seconds from a clean clone on this
-machine, otherwise idle: 320 s for `make ci`, of which the function checks
-of releases 1.0 and 1.1 took 218 s, with at most 12.8 GB
-of memory in use. The commits after it change documents and run records
-only. `make model` runs the Murphi models, outside CI.
+fault, and the four-state workload run of revision 1.1. The sixth does it
+for the spare-cell layout of revision 1.2: its synthesis and placement with
+the spare groups, the proof of its placed netlist against revision 1.2's
+RTL, its early run, its placed-layout checks (as the fifth's, with the spare
+check and its five faults, the scan shift with the spare flip-flops listed
+apart, and the check that the committed group list is the generator's).
+On commit ae927cc it took 8 minutes 47 seconds from a clean clone on this
+machine, otherwise idle: 524 s for `make ci`, of which the function checks
+of releases 1.0 and 1.1 took 364 s, with at most 25.3 GB of memory in use.
+The commits after it change documents and run records only. `make model`
+runs the Murphi models, outside CI.
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
-five configurations, two at a time (`SIGNOFF_STREAMS`), each from its build
-to its sign-off run: release 1.0's synthesis and layout to GDS, its hand-off
+six configurations, two at a time (`SIGNOFF_STREAMS`), each from its build
+to its sign-off run, longest first, and each stream prints its build and
+sign-off minutes: release 1.0's synthesis and layout to GDS, its hand-off
 views and checks and its own checks (scan shift through all 16 chains, the
 four-state X check, SLVT share, floorplan with the frozen outline, clock
 balance and insertion, the withdrawn macro); revision 1.1's ECO with its
@@ -133,13 +151,44 @@ the two 938 MHz grades, each with its views, checks, own checks,
 equivalence proof and the drop share of each rail (`checks/drop_share.py`
 on a sign-off drop run); for the clock-gated grade also the proof of
 revision 1.2's RTL against revision 1.1's (`gated-equiv-rtl`), its function
-checks as in CI and the clock-gate check of its three netlists; and the
-check that releases 1.0 to 3.0 come out with the final DEFs and netlists of
-runs 010, 013 and 017 (`runs/released.sha256`). It
-took 64 minutes on eight threads in run 022, two configurations at a time,
-with at most 34.7 GB of the machine's 48 GB in use, against 109 minutes for
-four configurations in run 017. Three at a time used all 48 GB and lost one
-sign-off run for want of memory (run 021).
+checks as in CI and the clock-gate check of its three netlists; for the
+spare-cell layout its views, own checks with the spare check, proof and drop
+share; and the check that releases 1.0 to 4.0 come out with the final DEFs
+and netlists of runs 010, 013, 017 and 022 (`runs/released.sha256`). It
+took 86 minutes on eight threads in run 027, two configurations at
+a time, with at most 35.8 GB of the machine's 48 GB in use, against 64
+minutes for five configurations in run 022. Three at a time used all 48 GB
+and lost one sign-off run for want of memory (run 021).
+
+### The spare-cell layout
+
+Release 4.1 is revision 1.2 (release 4.0's source, design file and
+constraints) laid out by the release flow's scripts in `build/spare/flow`
+with `flow/settings/spare.tcl`: release 4.0's settings, the spare group
+list `flow/settings/spare_groups.tcl` (generated by `flow/spare_plan.tcl`
+from the floorplan), each pair gate behind a clock buffer of its own
+(`pair_gate_target`), repair margins for the line read and the read table's
+order registers (`repair_margins`), an SLVT buffer for a port whose buffer
+the placement took out, and the constraints read again on the global
+routes. `flow/spares.tcl` places the groups after the first global
+placement, ties every spare input to its group's TIELO, leaves the outputs
+open, clocks the spare flip-flops from `clk` ahead of the tree and sets
+each cell FIRM at once. The shared scripts do all this only where a
+build's settings ask, so releases 1.0 to 4.0 rebuild bit for bit. The
+plan's section Spare cells for metal-only changes gives the design and run
+025 the layouts A to G.
+
+| step | make target | what it does |
+|---|---|---|
+| group list | `spare-plan`, `spare-plan-check` | the group list from the level's floorplan, and the check that the committed list is the generator's |
+| placement | `spare-place` | release 4.0's synthesis, floorplan, placement with the spare groups |
+| layout | `spare-final` | clock trees with the pair gates' own buffers, routing, final files and GDS |
+| views | `spare-handoff` | views in `build/spare/handoff`, checked as release 4.0's are, with the pin table `doc/integration_pins_spare.rst` |
+| spare check | `spare-check-placed`, `spare-check-final`, `spare-check-fault` | counts by kind and group against the list, no cell moved, resized or retyped since its legalization, inputs tied, outputs open, flip-flop clocks on ungated `clk` leaves, the reach, and five faults it must catch (`checks/spare_cells.mk`) |
+| checks | `spare-own-checks`, `spare-equiv`, `spare-check-drop` | release 4.0's own checks with the spare check, the scan shift and floorplan checks listing the spare flip-flops apart, the proof of the final netlist against revision 1.2's RTL, and each rail's drop against its share |
+| CI | `ci-spare-layout` | placement, the proof of the placed netlist, `--early`, the placed-layout checks and the spare check with its faults |
+| pictures | `spare-pictures`, `spare-groups-picture` | the README's layout and the integration notes' spare groups |
+| studies | `slack-gap`, `line-read-launch` | the flow's timing against sign-off's endpoint by endpoint on both extractions, and each buffer pair's clock arrival against the registers that capture the line (`flow/slack_gap.mk`) |
 
 ### The clock-gated grade
 
@@ -237,16 +286,19 @@ rebuilt by make from committed files.
 `make handoff` builds release 1.0's views into `build/handoff`, `make
 eco-handoff` revision 1.1's into `build/eco/handoff`, `make compact-handoff`
 release 2.0's into `build/compact/handoff`, `make fast-handoff` release
-3.0's into `build/fast/handoff`, and `make gated-handoff` release 4.0's
-into `build/gated/handoff`, each from its routed database, and checks
+3.0's into `build/fast/handoff`, `make gated-handoff` release 4.0's
+into `build/gated/handoff`, and `make spare-handoff` release 4.1's into
+`build/spare/handoff`, each from its routed database, and checks
 each view against its layout. The timing check times the flat block with
 the layout tool that writes the models (run 015). The Integration notes in
 `doc/` give the pins, supply, clocks, resets, halo and memory map, and what
 each later release changes for the integrator: for 1.1 the register map,
 `ID` and the arcs that moved, for 2.0 the outline, pin positions, straps,
 drop and arcs, for 3.0 the clocks, port budgets, power, drop, straps and
-arcs, and for 4.0 the power by part, drop, clock insertion at the macros,
-the arcs that moved and the trace of the tile commands' worst port. Two
+arcs, for 4.0 the power by part, drop, clock insertion at the macros, the arcs
+that moved and the trace of the tile commands' worst port, and for 4.1 the
+spare cells by kind and place, how a metal-only change uses them, and the
+timing, power, drop and arcs against 4.0. Two
 studies read a build's hand-off session: `make handoff-port-path
 PATH_PORT=...` gives the worst path through one port for each clock, stage
 by stage, and `make handoff-macro-clock` the clock arrival at each macro
@@ -261,11 +313,11 @@ by stage, and `make handoff-macro-clock` the clock arrival at each macro
 | netlist without physical cells, final netlist | `tld.v`, `tld_final.v` | `handoff-check-netlist` |
 | parasitics | `tld.spef` | `handoff-check-netlist` |
 | constraints of each mode | `tld_func.sdc`, `tld_shift.sdc` | `handoff-check-netlist` |
-| pin table | `doc/integration_pins.rst` (1.0 and 1.1), `doc/integration_pins_compact.rst` (2.0), `doc/integration_pins_fast.rst` (3.0), `doc/integration_pins_gated.rst` (4.0), all generated | `pin-table-check`, `compact-pin-table-check`, `fast-pin-table-check`, `gated-pin-table-check` |
+| pin table | `doc/integration_pins.rst` (1.0 and 1.1), `doc/integration_pins_compact.rst` (2.0), `doc/integration_pins_fast.rst` (3.0), `doc/integration_pins_gated.rst` (4.0), `doc/integration_pins_spare.rst` (4.1), all generated | `pin-table-check`, `compact-pin-table-check`, `fast-pin-table-check`, `gated-pin-table-check`, `spare-pin-table-check` |
 
 Every check of the project's own has a `[[fault]]` entry in
 `signoff/tld.toml`, `signoff/tld_eco.toml`, `signoff/tld_compact.toml`,
-`signoff/tld_fast.toml` or `signoff/tld_gated.toml` that plants its bad input; the sign-off run's
+`signoff/tld_fast.toml`, `signoff/tld_gated.toml` or `signoff/tld_spare.toml` that plants its bad input; the sign-off run's
 `faults` check sees each one fail.
 
 ## Layout of the repository
@@ -279,43 +331,42 @@ Every check of the project's own has a `[[fault]]` entry in
 | `fast/` | the 938 MHz grade's design file generator |
 | `gated/` | revision 1.2: the RTL patch and the design file generator |
 | `constraints/` | SDC for the `func` and `shift` modes, and the grade's `func` SDC |
-| `flow/` | floorplan, power grid, scan, placement and later stages (Tcl), floorplan settings of each build (`flow/settings/`), the compact derivative's and the grade's make rules, the ECO stage and its patch finder, strip, drop and timing studies |
+| `flow/` | floorplan, power grid, scan, placement and later stages (Tcl), floorplan settings of each build (`flow/settings/`), the make rules of each later level, the spare placement and its group list generator, the ECO stage and its patch finder, strip, drop, timing and slack-gap studies |
 | `tools/` | everything that names the team's tools |
 | `checks/` | the project's own checks, and those of the hand-off views |
 | `tests/faults/` | bad inputs that each own check must catch |
-| `signoff/` | sign-off configurations of the five releases, the generated `[frozen]` table, and the locked limits |
+| `signoff/` | sign-off configurations of the six releases, the generated `[frozen]` table, and the locked limits |
 | `doc/` | interface, plan, review table, protocol models, integration notes, pin tables |
 | `runs/` | run table, run records, the recorded sign-off figures and the released layouts' hashes |
 
 ## Status
 
-Release 4.0 is signed off. Run 021 made `tld_gated`'s first whole run, with
---record (SIGNOFF PASS, 28 passed, faults 18 of 18, goals 6 of 6), whose
-figures `runs/signoff.csv` now holds. Run 022, `make signoff` from a clean
-checkout of commit 93ad89e, built all five configurations in 64 minutes
-and gave SIGNOFF PASS for `tld_gated` (29 passed, record 20 of 20, faults 18
-of 18, goals 6 of 6), `tld_fast` and `tld_compact` (29 passed, record 20 of
-20, faults 17 of 17), `tld` (29 passed, record 20 of 20, faults 16 of 16)
-and `tld_eco` (30 passed, record 20 of 20, faults 3 of 3), with every own
-check, drop-share check, proof and hand-off check passing, and releases 1.0
-to 3.0 rebuilt bit for bit. Its clone had no lock beside it, so the lock
-was compared only in the release run.
-Run 023, the release run of `tld_gated` on 13940f6 (`signoff run
-signoff/tld_gated.toml --release`), passed with nothing open (30 passed,
-lock 3 of 3, record 20 of 20, faults 18 of 18, goals 6 of 6). Nothing is
-listed as pending. The figures in this README come from runs 021 to 023 on
-commits 950f3a8, 93ad89e and 13940f6.
+Release 4.1 is signed off. Run 025's first whole run of `tld_spare` with
+--record gave SIGNOFF PASS (29 passed, faults 19 of 19, goals 6 of 6), whose
+figures `runs/signoff.csv` now holds. Run 027, `make signoff` from a clean
+checkout of commit d71be9d beside the locked files, built all six
+configurations in 86 minutes and gave SIGNOFF PASS for `tld_spare` (30
+passed, lock 3 of 3, record 20 of 20, faults 19 of 19, goals 6 of 6) and
+for the other five (30 passed each, 31 for `tld_eco`), with every own check, spare check,
+drop-share check, proof and hand-off check passing, and releases 1.0 to
+4.0 rebuilt bit for bit. The release run of `tld_spare` (`signoff run signoff/tld_spare.toml
+--release`) is made on the release commit. Nothing is listed as pending.
+The figures in this README come from runs 025 and 027 on commits 1ee58da
+and d71be9d; the commits between d71be9d and the release change documents
+only.
 
-Closed with release 4.0: revision 1.2's patch with its specification
-section (Clock gating) and review rows G1 to G3; the power study on release
-3.0 (run 019); the gating assertions bound to both revisions, the port
-comparison of every case with revision 1.1 and its fault, the four-state
-workload run of revision 1.1; the proof of revision 1.2's RTL against
-revision 1.1's where the equivalence checker can state it; the clock-gate
-check of the three netlists with its fault; the level's settings, make
-rules, layout (run 020), sign-off configuration, pin table, views, own
-checks and proofs; its CI job; release 3.0 in `runs/released.sha256`; the
-integration notes for 4.0 and the trace of the tile commands' worst port.
+Closed with release 4.1: the lock with `signoff/tld_spare.limits.toml`;
+release 4.0's slack into the macros recorded before any layout change (run
+024), with its line read launch and the 8.2 ps to sign-off traced and the
+4.0 records corrected; the spare groups, their placement and their check
+with five faults (and `spare_moved` in sign-off's `faults`); the pair gates'
+own clock buffers and the repair margins; the constraints read on the
+parasitics, which was the cause of most of the flow's disagreement with
+sign-off on port paths; review rows H1 to H5; the level's settings, make
+rules, layouts (run 025), sign-off configuration, pin table, views, own
+checks and proofs; its CI job; release 4.0 in `runs/released.sha256`;
+`make signoff` timed stream by stream and ordered by the times (run 026);
+the integration notes for 4.1.
 
 Open or weak, each written up in `runs/` or `doc/`:
 
@@ -328,13 +379,41 @@ Open or weak, each written up in `runs/` or `doc/`:
 - The power study (run 019) was committed after revision 1.2's patch
   (commits 11b2977 and 00f2ee2), although it was meant to come first. The
   patch follows the plan's gates, which the study then confirmed.
-- Release 4.0 has less setup margin than 3.0: +12.0 ps at sign-off
-  (3.0: +28.3 ps), with the line read at +3.8 ps and the read ID match at
-  +11.9 ps (3.0: +28.8 ps; it still rests on the read table's placement
-  region) in the flow's own timing of the final layout (run 020). The read table's order registers are
-  clocked 20 ps after their leaves' mean arrival on purpose (useful skew,
-  settings `late_registers`), so clock and port skew are 66.5 and 48.7 ps
-  against 31.2 and 19.3 ps in 3.0; sign-off's clock checks pass.
+- Release 4.1's setup margin is +12.5 ps at sign-off, 0.5 ps over the aim
+  of release 4.0's +12.0 ps, at the read ID match (+15.2 ps in the flow's
+  timing; the 2.7 ps between the two was not traced). The group rests on
+  the read table's placement region, on its order registers clocked 20 ps
+  after the registers' mean on purpose (port skew 36.2 ps of the 53.3 ps
+  allowed) and on a repair margin of its own. Layouts C to E missed it in
+  the flow, and a narrower region (layout R) brought its logic next to its
+  registers but was withdrawn before the constraints were fixed and not
+  tried again (run 025).
+- The line read's margin (+67.4 ps) came mostly from its repair margin:
+  the pair pins now lie 5.4 to 23.1 ps after the capturing registers' mean,
+  not the plan's 30 ps, and the write fan-out lost 33 ps (run 025).
+- The spares are more than the plan's estimate (97 groups and 1,149 cells
+  against about 78 and 1,000; 1.50% of the cell area against 1.4%): one
+  group at mid-height in each pair channel and a square group only where a
+  square had 64 um2 of rows left cells 21.4 um from a group, so each channel
+  has two groups and a square one from 48 um2. The spare check's reach limit
+  is 17 um ("about 16 um"), and the farthest cell is 16.71 um from a group.
+- A spare flip-flop that a change takes stays off the scan chains, so that
+  register is not tested by scan.
+- Port budgets count from a register that the constraints pick when they are
+  read; the flow now reads them again on the parasitics for its reports
+  and, on the spare level only, on the global routes. Releases 1.0 to 4.0
+  keep their flows, so their stage reports judge port paths against
+  registers picked before any wire (run 025).
+- Every timing-model arc of 4.1 moved against 4.0: the tile commands lost
+  up to 99 ps and the state link up to 70 ps at SS, counted from the clock
+  ports. The chip must be timed again with the 4.1 models (integration
+  notes).
+- Run 026's minutes were measured at six threads a tool with other work on
+  the machine, so they rank the configurations rather than time them.
+- Release 4.0 had less setup margin than 3.0 (+12.0 ps at sign-off), with
+  the line read at +3.8 ps in the flow's timing; run 024 traced the line
+  read's later launch (21 ps) and slower logic (51 ps), and the 8.2 ps to
+  sign-off, most of it the flow's extraction.
 - The power goal is met on sign-off's model: the specification's 48.9 mW of
   the macros counts in every cycle, the macro views are typical only, and
   a workload that opens more gates draws more, up to release 3.0's figure.
