@@ -26,3 +26,4 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 025,2026-12-22,1ee58da,signoff,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"spare-cell level: layouts A to G, G taken (97 groups, 1,149 spare cells, reach 16.71 um; line read +67.4 ps and read ID match +15.2 ps in the flow); first whole run of tld_spare with --record SIGNOFF PASS, 29 passed, faults 19/19, 70.4 mW, drop 0.64%/0.61%"
 026,2026-12-22,e1d4f92,signoff,1.066,,,,,,,,"make signoff of five configurations from a clean checkout at six threads, each stream timed: tld 29, tld_eco 29, tld_compact 41, tld_fast 44, tld_gated 43 min; 115 min in all, peak 35.0 GB; SIGNOFF PASS each, releases 1.0 to 4.0 bit for bit"
 027,2026-12-22,d71be9d,signoff,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"make signoff of six configurations from a clean checkout beside the lock, two streams longest first, 86 min, peak 35.8 GB: SIGNOFF PASS for each (tld_spare 30 passed, lock 3/3, record 20/20, faults 19/19), releases 1.0 to 4.0 bit for bit, tld_spare's final DEF equal to run 025's"
+028,2026-12-22,39ce061,release,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"release 4.1: signoff run --release of tld_spare on the run 027 build, SIGNOFF PASS, 30 passed, lock 3/3, record 20/20, faults 19/19, goals 6/6, nothing open"

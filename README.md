@@ -11,7 +11,7 @@ shadow banks, on the memory release that withdrew `fakeram_256x128`.
 <img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.1">
 
 The picture is the routed block of release 4.1 (run 025's layout G, rebuilt
-in run 027). **Release 4.1 is the commit tagged v4.1.** It is release 4.0's
+in run 027). **Release 4.1 is commit 39ce061.** It is release 4.0's
 revision 1.2 laid out again on the same outline, pins and grid with 1,149
 spare cells in 97 groups for metal-only changes, and with the line read's
 setup margin won back (+67.4 ps in the flow's timing against release 4.0's
@@ -29,8 +29,8 @@ is commit e950e04** (revision 1.1's function on a die a tenth smaller),
 and **release 1.0 is commit c6fcb21**. `make` still rebuilds the first five
 bit for bit, and `make signoff` checks that. `make signoff` from a clean
 checkout gives SIGNOFF PASS for all six configurations (run 027), and
-`signoff run signoff/tld_spare.toml --release` is run on the release
-commit (run 028).
+`signoff run signoff/tld_spare.toml --release` on the release commit passes
+with nothing open (run 028).
 
 ## Targets and results
 
@@ -349,11 +349,12 @@ configurations in 86 minutes and gave SIGNOFF PASS for `tld_spare` (30
 passed, lock 3 of 3, record 20 of 20, faults 19 of 19, goals 6 of 6) and
 for the other five (30 passed each, 31 for `tld_eco`), with every own check, spare check,
 drop-share check, proof and hand-off check passing, and releases 1.0 to
-4.0 rebuilt bit for bit. The release run of `tld_spare` (`signoff run signoff/tld_spare.toml
---release`) is made on the release commit. Nothing is listed as pending.
-The figures in this README come from runs 025 and 027 on commits 1ee58da
-and d71be9d; the commits between d71be9d and the release change documents
-only.
+4.0 rebuilt bit for bit. Run 028, the release run of `tld_spare` on 39ce061 (`signoff run
+signoff/tld_spare.toml --release`), passed with nothing open (30 passed,
+lock 3 of 3, record 20 of 20, faults 19 of 19, goals 6 of 6). Nothing is
+listed as pending. The figures in this README come from runs 025, 027 and
+028 on commits 1ee58da, d71be9d and 39ce061; the commits between d71be9d
+and 39ce061 change documents only.
 
 Closed with release 4.1: the lock with `signoff/tld_spare.limits.toml`;
 release 4.0's slack into the macros recorded before any layout change (run
