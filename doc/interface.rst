@@ -277,12 +277,14 @@ ignored: every write writes the whole register.
 =======  ================  ====  ==============================================
 offset   register          type  fields
 =======  ================  ====  ==============================================
-0x000    ID                RO    0x544C4402 (revision 1.1), 0x544C4401 (1.0)
+0x000    ID                RO    0x544C4403 (revision 1.3), 0x544C4402 (1.1
+                                 and 1.2), 0x544C4401 (1.0)
 0x004    CONTROL           WO    bit 0 CLEAR_SHADOW, bit 1 CLEAR_COUNTERS
 0x008    STATUS            RO    bit 0 sweep running, bit 1 busy,
                                  bits 15:8 context in use
 0x00C    ERROR             W1C   sticky error bits 8:0 (see Errors)
-0x010    IRQ_ENABLE        RW    bits 8:0, reset 0
+0x010    IRQ_ENABLE        RW    bits 8:0, reset 0x0C0 (revision 1.3), reset 0
+                                 (1.0 to 1.2)
 0x014    TILES             RO    tiles ended, errors included
 0x018    ERROR_TILES       RO    tiles ended with an error
 0x01C    INDICES           RO    indices taken on the index link
@@ -321,7 +323,16 @@ its reset, and since both valid signals are low while that domain is held
 (see Resets), no stall is lost or counted across a reset.
 
 ``cfg_irq`` is high while any bit is set in both ``ERROR`` and
-``IRQ_ENABLE``. It is a register output on ``cfg_clk``.
+``IRQ_ENABLE``. It is a register output on ``cfg_clk``: it follows the two
+registers one ``cfg_clk`` edge later.
+
+Revision 1.3 enables two interrupts from reset. A parity error in a state
+register (``ERROR`` bit 6, ``PARITY``) and a read beat that matched no read
+(bit 7, ``UNMATCHED``) end no tile, so no ``idx_error`` beat reports them,
+and with every interrupt disabled they went unseen until software enabled
+them. ``IRQ_ENABLE`` therefore reads 0x0C0 after ``cfg_rst_n``. Writes, reads
+and ``rst_n`` act on it as in earlier revisions, and a write sets all nine
+bits.
 
 Resets
 ------
@@ -344,12 +355,26 @@ until one ``cfg_clk`` cycle after the ``clk`` domain has left its reset. An
 ``rst_n`` pulse of a single ``clk`` cycle is stretched, so ``cfg_clk`` always
 sees it.
 
-**cfg_rst_n alone** resets the configuration port and ``IRQ_ENABLE``, and
-lowers ``cfg_irq``. Decoding, the counters and ``ERROR`` go on untouched.
+**cfg_rst_n alone** resets the configuration port and ``IRQ_ENABLE`` (to
+0x0C0 in revision 1.3, to 0 before), and lowers ``cfg_irq``. Decoding, the
+counters and ``ERROR`` go on untouched.
 From the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low, the port's
 ready and valid signals are low, and a transfer at that edge is dropped. A
 command half taken when the reset arrives is dropped, and no command is
 issued by the reset itself.
+
+Because ``ERROR`` keeps its bits through a ``cfg_rst_n`` alone, revision 1.3
+raises ``cfg_irq`` again at the first ``cfg_clk`` edge that samples
+``cfg_rst_n`` high when ``ERROR`` bit 6 or 7 is set, since both bits are
+then enabled. With bits 6 and 7 of ``ERROR`` clear, ``cfg_irq`` stays low
+until an error sets one of them or a write enables another. Revisions 1.0 to
+1.2 keep ``cfg_irq`` low after ``cfg_rst_n`` until a write to ``IRQ_ENABLE``.
+
+**Both resets together**, as at power-up, clear ``ERROR`` and leave
+``IRQ_ENABLE`` at its reset value, so ``cfg_irq`` is low when the resets end.
+In revision 1.3 it rises one ``cfg_clk`` edge after the first parity error
+or unmatched beat sets ``ERROR`` bit 6 or 7, with no write to
+``IRQ_ENABLE`` needed.
 
 A transfer is offered to the block by holding valid high. When the block is
 in reset, the transfer simply waits and is taken once ready rises again.
@@ -404,9 +429,9 @@ held word is never used.
 Revisions
 ---------
 
-The ``ID`` register tells revisions 1.0 and 1.1 apart. Revision 1.2 keeps
-1.1's ``ID``, because software sees no difference. Ports, pins, latencies and
-throughput are the same in all three.
+The ``ID`` register tells revisions apart where software sees a difference.
+Revision 1.2 keeps 1.1's ``ID``, because software sees none. Ports, pins,
+latencies in cycles and throughput are the same in all four.
 
 ========  ==========  ========================================================
 revision  ``ID``      change
@@ -416,4 +441,7 @@ revision  ``ID``      change
                       1.0 layout
 1.2       0x544C4402  clock gates for the buffer macros, the shadow banks
                       and the line state (see Clock gating)
+1.3       0x544C4403  ``IRQ_ENABLE`` resets to 0x0C0 (``PARITY`` and
+                      ``UNMATCHED`` enabled), built as a metal-only change to
+                      the 1.2 layout with spare cells
 ========  ==========  ========================================================
