@@ -2,9 +2,10 @@
 #
 #   make ci        what CI runs on every landing
 #   make signoff   release 1.0, revision 1.1, the compact derivative, the
-#                  938 MHz grade, the clock-gated grade (revision 1.2) and its
-#                  spare-cell layout from a clean checkout to GDS, then the
-#                  sign-off of all six
+#                  938 MHz grade, the clock-gated grade (revision 1.2), its
+#                  spare-cell layout and the metal-only change to it
+#                  (revision 1.3) from a clean checkout to GDS, then the
+#                  sign-off of all seven
 #   make model     the Murphi models (outside CI)
 
 .DEFAULT_GOAL := ci
@@ -37,18 +38,23 @@ include checks/drop_share.mk
 include checks/clock_gates.mk
 include flow/timing_study.mk
 include flow/slack_gap.mk
+include eco/metal.mk
+include checks/metal_function.mk
+include flow/metal.mk
+include checks/metal_spare.mk
+include checks/gds_layers.mk
 
 .PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout \
-  ci-spare-layout cases-check
+  ci-spare-layout ci-metal cases-check
 
 # CI: function, and the flows of release 1.0, the compact derivative, the
 # 938 MHz grade, revision 1.2 and its spare-cell layout through placement,
 # each with its equivalence proof, early sign-off and the project's own
-# checks, side by side
+# checks, and revision 1.3's function and synthesis, side by side
 ci: tools-check
 	@start=$$(date +%s); \
-	$(MAKE) -O -j 6 ci-function ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout \
-	  ci-spare-layout || exit 1; \
+	$(MAKE) -O -j 7 ci-function ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout \
+	  ci-spare-layout ci-metal || exit 1; \
 	echo "ci: every step passed in $$(( $$(date +%s) - start )) s"
 
 ci-release-layout: place equiv ci-early ci-checks xcheck
@@ -56,6 +62,16 @@ ci-compact-layout: compact-place compact-equiv-placed compact-early compact-ci-c
 ci-fast-layout: fast-place fast-equiv-placed fast-early fast-ci-checks
 ci-gated-layout: gated-place gated-equiv-placed gated-early gated-ci-checks gated-function
 ci-spare-layout: spare-place spare-equiv-placed spare-early spare-ci-checks
+
+# Revision 1.3: the locked bench, mutants and coverage through sign-off,
+# its cases, the port comparison with revision 1.2 and its fault, the
+# four-state run, then its synthesis and the proof of that netlist
+METAL_CI_CHECKS := lock,design,bench,mutants,coverage
+ci-metal: metal-design
+	@mkdir -p build/signoff
+	$(SIGNOFF) run $(METAL_CONFIG) --only $(METAL_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_metal
+	$(MAKE) metal-cases-check metal-port-compare metal-port-compare-fault metal-xcheck
+	$(MAKE) metal-equiv-synth
 
 # Revision 1.2's function: the locked bench through sign-off, then the
 # gating assertions on both revisions, the port comparison with its fault
@@ -125,7 +141,8 @@ SIGNOFF_STREAMS ?= 2
 # Longest first, from each configuration's build and sign-off minutes in
 # run 026 (the spare level's from run 025's first whole run): make starts
 # them in this order and the next one as a stream frees.
-SIGNOFF_RUNS := signoff-tld_spare signoff-tld_gated signoff-tld_fast signoff-tld_compact signoff-tld signoff-tld_eco
+SIGNOFF_RUNS := signoff-tld_spare signoff-tld_gated signoff-tld_fast signoff-tld_compact signoff-tld signoff-tld_eco \
+  signoff-tld_metal
 .PHONY: signoff signoff-sources $(SIGNOFF_RUNS) own-checks handoff-checks released-check
 signoff:
 	@start=$$(date +%s); \
@@ -134,7 +151,7 @@ signoff:
 	$(MAKE) released-check || exit 1; \
 	echo "signoff: $(words $(SIGNOFF_RUNS)) configurations in $$(( ($$(date +%s) - start) / 60 )) min"
 
-signoff-sources: tools-check eco-source fast-design gated-design
+signoff-sources: tools-check eco-source fast-design gated-design metal-design
 
 # One configuration: its build and checks, then its sign-off run, each timed
 # $(1): configuration name, $(2): build and check targets, $(3): sign-off configuration and flags
@@ -170,10 +187,18 @@ signoff-tld_spare:
 	$(call signoff_stream,tld_spare,spare-handoff spare-own-checks spare-equiv spare-check-drop,\
 	  $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SPARE_SIGNOFF_FLAGS))
 
-# Releases 1.0 to 4.0 still come out as released: their final DEFs and
+# The metal-only change starts from release 4.1's final layout, which its
+# stage checks against the released hashes before it reads it.
+signoff-tld_metal:
+	$(call signoff_stream,tld_metal,\
+	  metal-handoff metal-own-checks metal-equiv metal-check-drop metal-check-layers-fault metal-spare-check-fault \
+	  metal-gds-compare-fault metal-picture,\
+	  $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(METAL_SIGNOFF_FLAGS))
+
+# Releases 1.0 to 4.1 still come out as released: their final DEFs and
 # netlists equal those of run 010 (1.0, 1.1), run 013 (2.0), run 017 (3.0)
-# and run 022 (4.0).
-released-check: final eco-final compact-final fast-final gated-final
+# run 022 (4.0) and run 027 (4.1).
+released-check: final eco-final compact-final fast-final gated-final spare-final
 	sha256sum -c runs/released.sha256
 
 # The views are built by the flow, then checked against the layout.

@@ -428,7 +428,7 @@ def trace_clock(model, macros, net, clock_port):
         net = model["instances"][instance]["pins"][inputs[0]]
 
 
-def check_connections(model, source, macros, expected, clock_port, failures):
+def check_connections(model, source, macros, expected, clock_port, failures, taken=frozenset()):
     present = {name: info for name, info in expected.items() if name in model["instances"]}
     tie_nets = {}
     for name, (group, kind, _) in present.items():
@@ -447,7 +447,7 @@ def check_connections(model, source, macros, expected, clock_port, failures):
             if instance is None:
                 failures.add("tie-net", f"{net} reaches port {pin} ({source})")
                 continue
-            if (instance, pin) == (f"spare_{group}_tielo", "L"):
+            if (instance, pin) == (f"spare_{group}_tielo", "L") or instance in taken:
                 continue
             info = expected.get(instance)
             master = model["instances"][instance]["master"]
@@ -458,6 +458,8 @@ def check_connections(model, source, macros, expected, clock_port, failures):
 
     # Spare pins
     for name, (group, kind, _) in sorted(present.items()):
+        if name in taken:
+            continue
         instance = model["instances"][name]
         master = instance["master"]
         if master not in macros:
@@ -493,6 +495,137 @@ def check_connections(model, source, macros, expected, clock_port, failures):
             else:
                 failures.add("master", f"{name}/{pin} of {master} has direction {info['direction']!r}, "
                              f"which the check does not handle ({source})")
+
+
+# Change record
+
+RECORD_FIELDS = {"taken": 5, "pin": 4, "register": 5, "tapped": 4, "new": 2, "tie": 4}
+
+
+def read_change(path):
+    change = {"taken": {}, "pins": {}, "registers": [], "tapped": {}, "new": {}, "tie": {}}
+    lines = 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            lines += 1
+            if words[0] not in RECORD_FIELDS or len(words) != RECORD_FIELDS[words[0]]:
+                raise ParseError(f"{path} line {number}: unparsed record line {line.strip()[:80]!r}")
+            keyword, words = words[0], [def_name(word) for word in words[1:]]
+            if keyword in ("tapped", "tie"):
+                if not (words[1].isdigit() and words[2].isdigit()):
+                    raise ParseError(f"{path} line {number}: pin counts {words[1]} {words[2]} are not numbers")
+                words[1:] = [int(words[1]), int(words[2])]
+            if keyword == "pin":
+                pins = change["pins"].setdefault(words[0], {})
+                if words[1] in pins:
+                    raise ParseError(f"{path} line {number}: {words[0]}/{words[1]} is recorded twice")
+                pins[words[1]] = (words[2], number)
+            elif keyword == "register":
+                change["registers"].append((*words, number))
+            else:
+                table = change[keyword]
+                if words[0] in table:
+                    raise ParseError(f"{path} line {number}: {keyword} {words[0]} is recorded twice")
+                table[words[0]] = (*words[1:], number)
+    if lines == 0:
+        raise ParseError(f"{path} holds no record lines")
+    return change
+
+
+def signal_pins(macros, master):
+    return [pin for pin, info in sorted(macros.get(master, {"pins": {}})["pins"].items())
+            if info["use"] not in ("POWER", "GROUND")]
+
+
+def check_record(change, expected, macros, reference, layout, model, netlist, failures):
+    # Taken spares against the group list
+    for name, (group, kind, master, line) in sorted(change["taken"].items()):
+        planned = expected.get(name)
+        if planned is None:
+            failures.add("record", f"line {line}: {name} is taken but is no spare of the group list")
+            continue
+        if planned[:2] != (group, kind):
+            failures.add("record", f"line {line}: {name} is taken as {kind} of group {group}, "
+                         f"the group list has it as {planned[1]} of group {planned[0]}")
+        elif planned[2] != master:
+            failures.add("record", f"line {line}: {name} is taken as {master}, the group list has {planned[2]}")
+        recorded = change["pins"].get(name, {})
+        pins = signal_pins(macros, planned[2])
+        for pin in pins:
+            if pin not in recorded:
+                failures.add("record", f"{name}/{pin} has no pin line (taken on line {line})")
+        for pin, (_, pin_line) in sorted(recorded.items()):
+            if pin not in pins:
+                failures.add("record", f"line {pin_line}: {planned[2]} has no signal pin {pin}")
+    for name, pins in sorted(change["pins"].items()):
+        if name not in change["taken"]:
+            failures.add("record", f"line {min(line for _, line in pins.values())}: pin lines for {name}, "
+                         "which is not taken")
+
+    # Every net a taken pin lands on is tapped, new or its group's tie net
+    for name, pins in sorted(change["pins"].items()):
+        group = expected.get(name, ("",))[0]
+        for pin, (net, line) in sorted(pins.items()):
+            if net not in change["tapped"] and net not in change["new"] and net != f"spare_{group}_low":
+                failures.add("record", f"line {line}: {name}/{pin} is on {net}, which has no tapped or new line")
+
+    # Pin counts against the layouts
+    tie_nets = sorted({f"spare_{group}_low" for group, _, _ in expected.values()})
+    for net in tie_nets:
+        before, after = len(reference["nets"].get(net, [])), len(layout["nets"].get(net, []))
+        if net in change["tie"]:
+            recorded_before, recorded_after, line = change["tie"][net]
+            if (recorded_before, recorded_after) != (before, after):
+                failures.add("record", f"line {line}: tie {net} {recorded_before} {recorded_after}, but it has "
+                             f"{before} pins in the reference and {after} in the checked DEF")
+        elif before != after:
+            failures.add("record", f"{net} has {before} pins in the reference and {after} in the checked DEF, "
+                         "and no tie line")
+    for net, (_, _, line) in sorted(change["tie"].items()):
+        if net not in tie_nets:
+            failures.add("record", f"line {line}: tie {net} is no group's tie net")
+    for net, (_, after, line) in sorted(change["tapped"].items()):
+        if net not in layout["nets"]:
+            failures.add("record", f"line {line}: tapped net {net} is not in the checked DEF")
+        elif len(layout["nets"][net]) != after:
+            failures.add("record", f"line {line}: tapped {net} has {len(layout['nets'][net])} pins in the "
+                         f"checked DEF, not {after}")
+    for net, (line,) in sorted(change["new"].items()):
+        if net not in layout["nets"]:
+            failures.add("record", f"line {line}: new net {net} is not in the checked DEF")
+
+    # Register pins
+    for instance, pin, old, new, line in change["registers"]:
+        if old == new:
+            failures.add("record", f"line {line}: {instance}/{pin} keeps net {old}")
+        for source, data in (("DEF", model), ("netlist", netlist)):
+            if data is None:
+                continue
+            if instance not in data["instances"]:
+                failures.add("record", f"line {line}: register {instance} is not in the checked {source}")
+                continue
+            net = data["instances"][instance]["pins"].get(pin)
+            if net != new:
+                failures.add("record", f"line {line}: {instance}/{pin} is on {net or 'no net'} in the checked "
+                             f"{source}, the record says {new}")
+
+
+def check_taken(model, source, change, expected, macros, failures):
+    for name in sorted(change["taken"]):
+        if name not in expected or name not in model["instances"]:
+            continue
+        recorded = change["pins"].get(name, {})
+        actual = model["instances"][name]["pins"]
+        for pin in signal_pins(macros, model["instances"][name]["master"]):
+            if pin not in recorded:
+                continue
+            net, line = recorded[pin]
+            if actual.get(pin) != net:
+                failures.add("taken", f"{name}/{pin} is on {actual.get(pin) or 'no net'}, the record says {net} "
+                             f"(line {line}, {source})")
 
 
 # Placement
@@ -624,6 +757,7 @@ def main():
     parser.add_argument("--margin", type=float, default=2.16, help="core margin inside the die, um")
     parser.add_argument("--macro-halo", type=float, default=1.08, help="um, for the pair channels")
     parser.add_argument("--reach-limit", type=float, default=16.0, help="um along the routing grid")
+    parser.add_argument("--change", help="record of a metal-only change that takes spares")
     args = parser.parse_args()
 
     failures = Failures()
@@ -632,7 +766,7 @@ def main():
         print(f"spare_cells: FAIL {message}")
         sys.exit(1)
 
-    for path in (args.reference, args.layout, args.netlist, args.settings, args.groups):
+    for path in (args.reference, args.layout, args.netlist, args.settings, args.groups, args.change):
         if path is not None and not os.path.isfile(path):
             stop(f"no file {path}")
     lef_paths = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))
@@ -645,6 +779,7 @@ def main():
         reference = read_def(args.reference)
         layout = read_def(args.layout)
         netlist = read_verilog(args.netlist) if args.netlist else None
+        change = read_change(args.change) if args.change else None
     except (ParseError, ValueError, IndexError) as error:
         stop(f"parse: {error}")
     for source, data in (("reference", reference), ("checked", layout)):
@@ -655,6 +790,10 @@ def main():
         stop(f"the reference has {reference['dbu']} units per um, the checked DEF {layout['dbu']}")
     print(f"read {args.reference} (reference), {args.layout}"
           + (f", {args.netlist}" if netlist else ", no netlist (connectivity from the DEF alone)"))
+    if change:
+        print(f"change record {args.change}: spares taken {len(change['taken'])}, "
+              f"register pins moved {len(change['registers'])}, nets tapped {len(change['tapped'])}, "
+              f"new nets {len(change['new'])}, tie nets cut {len(change['tie'])}")
     if not any(name.startswith("spare_") for name in layout["components"]):
         stop(f"no spare cell in {args.layout}")
 
@@ -703,10 +842,18 @@ def main():
     # Placement against the legalization point
     check_against_reference(reference, layout, expected, failures)
 
+    # Taken spares as recorded
+    taken = frozenset(change["taken"]) if change else frozenset()
+    if change:
+        check_record(change, expected, macros, reference, layout, def_model(layout), netlist, failures)
+        check_taken(def_model(layout), "DEF", change, expected, macros, failures)
+        if netlist:
+            check_taken(netlist, "netlist", change, expected, macros, failures)
+
     # Ties, outputs and clocks
-    check_connections(def_model(layout), "DEF", macros, expected, args.clock_port, failures)
+    check_connections(def_model(layout), "DEF", macros, expected, args.clock_port, failures, taken)
     if netlist:
-        check_connections(netlist, "netlist", macros, expected, args.clock_port, failures)
+        check_connections(netlist, "netlist", macros, expected, args.clock_port, failures, taken)
         model = def_model(layout)
         for name in sorted(expected):
             if name in netlist["instances"] and name in model["instances"]:
@@ -815,8 +962,10 @@ def main():
     # Groups and reach by place
     bands, west_edge = macro_bands(layout, macros)
     places = {}
+    group_places = {}
     for group, gx, gy in group_centres:
         place = place_of(gx, gy, channels, bands, west_edge)
+        group_places[group] = place
         entry = places.setdefault(place, [0, 0, 0.0])
         entry[0] += 1
         entry[1] += len(centres[group])
@@ -847,14 +996,53 @@ def main():
         failures.add("reach", f"max {worst[0]:.2f} um at {worst[1]} exceeds {args.reach_limit} um "
                      f"({len(beyond)} cells beyond)")
 
+    # Spares left after the change
+    if change:
+        left = {}
+        taken_by_kind = {}
+        for name in spare_names:
+            group, kind, _ = expected[name]
+            if name in taken:
+                taken_by_kind[kind] = taken_by_kind.get(kind, 0) + 1
+            else:
+                row = left.setdefault(group_places[group], {})
+                row[kind] = row.get(kind, 0) + 1
+        left_by_kind = {kind: sum(counts.get(kind, 0) for counts in left.values()) for kind in kinds}
+        print()
+        print(f"spares left after the change, by place and kind: {sum(left_by_kind.values())} of {len(spare_names)}")
+        print(f"{'place':26s}" + "".join(f" {kind:>5s}" for kind in kinds) + f" {'all':>5s}")
+        rows = sorted(left.items()) + [("total left", left_by_kind), ("taken", taken_by_kind)]
+        for label, counts in rows:
+            print(f"{label:26s}" + "".join(f" {counts.get(kind, 0):5d}" for kind in kinds)
+                  + f" {sum(counts.values()):5d}")
+        print()
+        print(f"{'group':6s} {'place':26s} {'left':>4s}  taken")
+        taken_groups = {}
+        for name in sorted(taken):
+            if name in expected:
+                taken_groups.setdefault(expected[name][0], []).append(name)
+        for group, names in sorted(taken_groups.items()):
+            size = sum(1 for name in spare_names if expected[name][0] == group)
+            described = []
+            for name in names:
+                pins = change["pins"].get(name, {})
+                described.append(f"{expected[name][1]} (" + ", ".join(f"{pin} {net}" for pin, (net, _) in
+                                                                     sorted(pins.items())) + ")")
+            print(f"{group:6s} {group_places.get(group, 'not placed'):26s} {size - len(names):4d}  "
+                  + "; ".join(described))
+        if not taken_groups:
+            print("none")
+
     print()
     if failures:
         for line in failures.lines:
             print(f"spare_cells: FAIL {line}")
         print("spare_cells: FAIL " + ", ".join(f"{count} {rule}" for rule, count in sorted(failures.counts.items())))
         sys.exit(1)
+    taken_text = (f"{len(taken)} taken and connected as the change record says, the other "
+                  f"{len(spare_names) - len(taken)} " if change else "")
     print(f"spare_cells: PASS {len(spare_names)} spares in {len(groups)} groups as planned and as legalized, "
-          f"tied and open, flop clocks on ungated {args.clock_port} leaves, reach max {worst[0]:.2f} um")
+          f"{taken_text}tied and open, flop clocks on ungated {args.clock_port} leaves, reach max {worst[0]:.2f} um")
 
 
 if __name__ == "__main__":

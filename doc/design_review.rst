@@ -579,3 +579,68 @@ shown, and the plan was fixed before the level was built.
        a quarter and three quarters of its height.
      - The spare check's reach on the placed and final layouts of
        ``tld_spare`` (17 um at most).
+
+Metal-only change (release 4.2)
+-------------------------------
+
+The plan of release 4.2 (revision 1.3 made in the metal and via layers of
+release 4.1's routed layout with its spare cells) was reviewed with the
+requirements, the whole plan, the released configuration unit, the spare
+script and settings and the sign-off command's notes and ``[frozen]`` check.
+The unit was synthesized alone to see the nets that the change taps.
+Register values, each reset alone, power-up with both resets, the first
+access after each reset, the setup of the tapped paths, scan and the kept
+items other than layers were found sound. Three faults were shown, and the
+plan was fixed before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - J1
+     - A gate that takes ``cfg_rst_n`` joins a net with about 25 reset
+       terms. Release 1.1's change stage destroys the whole wire of a net
+       whose pins change and routes it again on M2 to M7, so a released
+       shape of that net on V4 or M5 to M7 goes, or a new one appears, and
+       ``[frozen]`` fails on the kept layers. The word-0 decode net is the
+       same.
+     - high
+     - A tapped net keeps its released wires and gains only a branch,
+       routed with the changed nets held to M2 to M4. Taps come from nets
+       whose released wires lie on M1 to M4 (the stage passes over three
+       reset and read-load copies with M5 wires). The stage fails if any
+       changed net's shapes on V4 or above, or any other net, cell, pin or
+       special net, differ from release 4.1's.
+     - ``flow/metal_layers.py`` in the change stage and
+       ``make metal-check-layers`` on the final DEF (fault
+       ``metal_upper_via``), and sign-off's ``frozen`` check of
+       ``tld_metal`` with V4 and M5 to M9 kept (run 029).
+   * - J2
+     - The read data register holds through its D logic, since ASAP7 has no
+       enable flip-flop. Joined as D OR word 0, bit 0 turns to 1 while a
+       response to a read of ``ERROR`` with bit 0 clear is held by
+       ``s_axil_rready`` low and a read of 0x000 waits with ``arready`` low.
+     - medium
+     - The term is D OR (read load AND word 0). The netlist has the word
+       decode and the read load only inverted, so it is one OAI21 of the
+       inverted load, the inverted decode and D through a spare inverter.
+     - The bench's held-response case, the port comparison with revision
+       1.2 and its fault ``metal_held_read``, and sign-off's ``equiv`` and
+       ``rtl`` of ``tld_metal``.
+   * - J3
+     - A full group holds one inverter, one NAND2 and one NOR2, so an
+       inverter with a NAND2 for each ``IRQ_ENABLE`` bit takes a cell from
+       a second group, up to 16 um further away, which lengthens the new
+       routes of J1.
+     - low
+     - Each bit's D logic is 0 while ``cfg_rst_n`` is low, so one cell
+       serves: an XOR2 of D and the inverted reset copy that the stage taps
+       (an XNOR2 with a true copy). The stage takes the free spare of each
+       kind nearest to the pins it joins.
+     - The change record and the spare check of ``tld_metal``, and its
+       equivalence proofs (run 029).

@@ -920,3 +920,89 @@ clocked 20 ps late, since the read ID match is the level's worst group.
 The shared scripts take the group list, the gate attachment and the
 margins from the level's settings, so releases 1.0 to 4.0 rebuild bit for
 bit.
+
+Metal-only change: revision 1.3 (release 4.2)
+---------------------------------------------
+
+Software asked for two changes at the configuration port: ``ID`` reads
+0x544C4403, and ``IRQ_ENABLE`` resets to 0x0C0, so that a state register's
+parity error and an unmatched read beat raise ``cfg_irq`` without a write
+(see the interface's Configuration port and Resets). Release 4.1's base
+layers are taken as made, so revision 1.3 is built in its metal and via
+layers alone, with its spare cells, on its routed database. No cell is
+added, removed, resized or moved, and only the masks of M1 to M4 and V1 to
+V3 are made again.
+
+=========================  ===================================================
+item                       choice
+=========================  ===================================================
+level                      ``tld_metal`` in ``signoff/tld_metal.toml``, with
+                           release 4.1's limits unchanged
+RTL, bench                 ``eco/metal_rtl.patch`` and
+                           ``eco/metal_bench.patch``, applied by make to a
+                           copy in ``build/metal/src``
+change stage               ``flow/metal_eco.tcl`` on release 4.1's final DEF
+                           as released, writing ``build/metal/flow``
+views                      ``build/metal/handoff``
+change record              ``build/metal/flow/eco/tld_metal_change.txt``
+=========================  ===================================================
+
+The forms
+~~~~~~~~~
+
+Each ``IRQ_ENABLE`` bit takes its reset term through a gate on its D input.
+The synthesized D logic is 0 while ``cfg_rst_n`` is low, so D OR NOT
+``cfg_rst_n`` is one cell: an XNOR2 of D and ``cfg_rst_n``, or an XOR2 of D
+and an inverted copy of it. The ``ID`` bit 0 term is D OR (read load AND
+word 0). The read data register holds through its D logic (ASAP7 has no
+enable flip-flop), so a term without the read load would change a held
+response while a read of 0x000 waits behind it. The released netlist has
+the word-0 decode and the read load only inverted, so the term is an OAI21
+of the inverted load, the inverted decode and D through a spare inverter.
+
+``flow/metal_taps.py`` finds the nets to tap by their function: it
+evaluates the released netlist through the cells' Liberty functions over
+every value of ``cfg_rst_n``, of ``s_axil_araddr[11:2]``, and of
+``s_axil_arvalid`` with the net that drives ``s_axil_arready``, and lists
+the nets equal to the reset, the word-0 decode and the handshake, or to
+their complements. The stage then taps a net whose released wires lie on
+M1 to M4 and that is not a port's own net, nearest the pins it must reach,
+and takes the free spare of each kind nearest those pins. A spare is free
+while its inputs are on its group's tie-low net and its output is open.
+
+Routes and the kept layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A net whose pins change keeps its released wires and gains only a branch to
+its new pin. The piece that reached a pin the net no longer drives is taken
+off, since it would short the new net at that pin. The router keeps the
+released layer range everywhere, so that no other net is routed again, and
+the changed nets are held to M2 to M4. ``flow/metal_layers.py`` then
+compares the routed DEF with the start: cells, pins, special nets and every
+net outside the change record must be as released, and a changed net's
+wires on M5 and above and its vias from V4 up must be the same. The stage
+fails otherwise. Sign-off's ``[frozen]`` table compares the final DEF with
+release 4.1's with ``base_layers``, ``placement``, ``clock_tree``, ports,
+pins, pin order, outline and the layers V4 and M5 to M9 kept, and its
+goals allow no cell added, removed, resized or moved and no more nets
+rerouted than the change record lists.
+
+The changed paths are timed at SS and FF on extracted wires in the stage.
+A path from ``cfg_rst_n`` or ``s_axil_araddr`` that came within the routing
+stage's 5 ps hold margin would take a spare BUFx2 in front of its register,
+never a new cell.
+
+Checks and proofs
+~~~~~~~~~~~~~~~~~
+
+The final netlist is proved against revision 1.3's resynthesized netlist
+and RTL by sign-off and by the project's own equivalence run. The spare
+check reads the change record: the taken spares drive only their recorded
+nets, every other spare is as in release 4.1, and a table gives the spares
+that remain by kind and place. ``checks/gds_layers.py`` compares the GDS of
+releases 4.1 and 4.2 layer by layer and fails if any layer below M1
+differs. The bench of revision 1.3 checks the new values, the held read
+response, each reset alone, the first access after each reset and
+``cfg_irq`` after ``cfg_rst_n`` alone, and a port trace of every case is
+compared with revision 1.2's, which may differ only in the reads and the
+interrupt that the change predicts.
