@@ -38,10 +38,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets whose pins the change moves, as the change record lists them
+# The nets whose pins the change moves, as the change record lists them:
+# three register inputs, four new nets, three taps and two tie nets
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 12
 
 # The block's share of the static drop, from release 1.0's integration
 # notes: 1.22% on VDD and 1.14% on VSS. The figure is the worse rail, so this
