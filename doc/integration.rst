@@ -759,3 +759,80 @@ scan                    hold at FF    clk       -79.9 ps    -82.9 ps    46.5 ps,
 A chip that was timed with the 4.0 models must be timed again with the 4.1
 models. The tile commands and the state link lost the most at SS (up to 99
 and 70 ps on single ports), and the fabric read port gained 30 ps.
+
+Release 4.2, revision 1.3 as a metal-only change
+------------------------------------------------
+
+Release 4.2 is revision 1.3 made in the metal and via layers of release
+4.1's routed layout. Parts built as revision 1.3 use release 4.1's base
+masks unchanged and new masks for M1 to M4 and V1 to V3 only. Its views in
+``build/metal/handoff`` replace release 4.1's for those parts. Ports, pins,
+outline, supply straps, clock trees and every cell are release 4.1's.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x544C4403, and ``IRQ_ENABLE`` reads 0x0C0 after
+``cfg_rst_n``, so parity errors and unmatched read beats raise ``cfg_irq``
+without a write. After a ``cfg_rst_n`` alone with ``ERROR`` bit 6 or 7 set,
+``cfg_irq`` rises at the first ``cfg_clk`` edge after the reset, where
+revision 1.2 kept it low until software wrote ``IRQ_ENABLE``. A driver that
+wants the old behaviour writes 0 to ``IRQ_ENABLE`` after each reset. The
+interface's Configuration port and Resets sections give the rules.
+
+Spares taken
+~~~~~~~~~~~~
+
+=====================  =====  ==================================================
+spare                  group  nets it drives and reads
+=====================  =====  ==================================================
+``spare_g013_xor2``    g013   drives ``irq_enable[6]``'s D from its old D logic
+                              and the inverted ``cfg_rst_n`` copy ``net8709``
+``spare_g012_xor2``    g012   the same for ``irq_enable[7]``
+``spare_g012_inv``     g012   inverts ``s_axil_rdata[0]``'s old D logic
+``spare_g012_oai21``   g012   drives ``s_axil_rdata[0]``'s D from the inverted
+                              read load ``net2554``, the inverted word-0 decode
+                              ``_014248_`` and the inverter
+=====================  =====  ==================================================
+
+The change record (``build/metal/flow/eco/tld_metal_change.txt``) lists
+every pin. Of the 1,149 spares, 1,145 remain, with every kind still in
+every full group except g012 (no XOR2, INV or OAI21 left) and g013 (no
+XOR2). ``make metal-spare-check`` prints the spares left by kind and place
+for the next change.
+
+Masks made again
+~~~~~~~~~~~~~~~~
+
+The GDS comparison (``make metal-gds-compare``) finds M2, M3, M4, V1, V2 and
+V3 changed, all inside (4.7, 16.6) to (26.4, 26.9) um from the die's lower
+left corner, and every other layer, every layer below M1 among them, the
+same. Sign-off's ``frozen`` check keeps V4 and M5 to M9 (run 029).
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  ==============  ==============  =============
+register                     setup at SS     hold at SS      hold at FF
+===========================  ==============  ==============  =============
+``irq_enable[6]``            +636.7 ps       +143.1 ps       +63.0 ps
+``irq_enable[7]``            +635.4 ps       +141.0 ps       +60.9 ps
+``s_axil_rdata[0]``          +379.1 ps       +87.3 ps        +32.0 ps
+===========================  ==============  ==============  =============
+
+These are the change stage's figures on extracted wires (run 029).
+
+Arcs that moved
+~~~~~~~~~~~~~~~
+
+Against release 4.1's SS model, 39 of 896 arcs moved by more than 0.5 ps,
+all on the configuration port: the setup of ``s_axil_araddr`` by up to
+42.1 ps, ``s_axil_arvalid`` 55.3 ps, ``cfg_rst_n`` 59.2 ps,
+``s_axil_awaddr``, ``s_axil_awvalid`` and ``s_axil_wvalid`` 40.6 ps and
+``s_axil_wdata[6]`` and ``[7]`` up to 78.9 ps, with holds moving by at most
+20.9 ps; ``cfg_clk``'s minimum period in the model moved by 28.9 ps. At FF
+37 arcs moved, by at most 35.4 ps. The largest move, 78.9 ps, is far below
+the configuration port's setup slack at SS in release 4.1 (+486.4 ps in the
+table above), but a chip timed with release 4.1's models must be timed
+again with these. The moves were read with ``checks/liberty_diff.py``; the
+chip-level slack with the 4.2 models was not computed here.
