@@ -89,6 +89,24 @@ tld_gated,setup_slack_ns,0.012005
 tld_gated,synth_cells,49228
 tld_gated,timed_endpoints,55645
 tld_gated,wire_length_um,617749
+tld_metal,bench_branch_request_cycles,5
+tld_metal,bench_indices_per_cycle,3.41
+tld_metal,bench_line_bound_records_per_cycle,0.77
+tld_metal,bench_slow_indices_per_cycle,2.06
+tld_metal,bench_target_record_cycles,5
+tld_metal,bench_tile_switch_cycles,0
+tld_metal,cell_area_um2,8992.2
+tld_metal,core_area_um2,34226.6
+tld_metal,die_area_um2,35857.5
+tld_metal,excepted_endpoints,0
+tld_metal,exceptions,1
+tld_metal,hold_slack_ns,0.008838
+tld_metal,period_ns,1.066
+tld_metal,power_mw,70.4154
+tld_metal,setup_slack_ns,0.012506
+tld_metal,synth_cells,48991
+tld_metal,timed_endpoints,55645
+tld_metal,wire_length_um,614130
 tld_spare,bench_branch_request_cycles,5
 tld_spare,bench_indices_per_cycle,3.41
 tld_spare,bench_line_bound_records_per_cycle,0.77
