@@ -27,3 +27,5 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 026,2026-12-22,e1d4f92,signoff,1.066,,,,,,,,"make signoff of five configurations from a clean checkout at six threads, each stream timed: tld 29, tld_eco 29, tld_compact 41, tld_fast 44, tld_gated 43 min; 115 min in all, peak 35.0 GB; SIGNOFF PASS each, releases 1.0 to 4.0 bit for bit"
 027,2026-12-22,d71be9d,signoff,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"make signoff of six configurations from a clean checkout beside the lock, two streams longest first, 86 min, peak 35.8 GB: SIGNOFF PASS for each (tld_spare 30 passed, lock 3/3, record 20/20, faults 19/19), releases 1.0 to 4.0 bit for bit, tld_spare's final DEF equal to run 025's"
 028,2026-12-22,39ce061,release,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"release 4.1: signoff run --release of tld_spare on the run 027 build, SIGNOFF PASS, 30 passed, lock 3/3, record 20/20, faults 19/19, goals 6/6, nothing open"
+029,2026-12-22,427d03c,eco,1.066,15.2,0.0,9.4,0,0,8992.2,35858,"metal-only change of revision 1.3 on release 4.1's final DEF: 4 spares taken (g012, g013), 12 nets changed on M1 to M4, layer check and frozen 17 of 17 pass (no cell added, removed, resized or moved); changed paths setup +379.1 ps at least, hold at FF +32.0 ps at least; own equivalence run inconclusive (flow's timing in this row)"
+030,2026-12-22,d168442,signoff,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"tld_metal first whole run with --record: SIGNOFF PASS, 30 passed, faults 9 of 9, goals 11 of 11, frozen figures 0/0/0/0 and 12 nets rerouted, 70.42 mW, drop 0.643% VDD 0.614% VSS, equal to release 4.1"

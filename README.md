@@ -10,6 +10,20 @@ shadow banks, on the memory release that withdrew `fakeram_256x128`.
 
 <img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.1">
 
+**Release 4.2** is revision 1.3 (`ID` 0x544C4403, `IRQ_ENABLE` reset
+0x0C0) made in the metal and via layers of release 4.1's routed layout with
+four of its spare cells: no cell added, removed, resized or moved, 12 nets
+rerouted, only M2 to M4 and V1 to V3 changed (runs 029 and 030). Its
+sign-off (`signoff/tld_metal.toml`, first whole run with `--record`) gave
+SIGNOFF PASS with 30 checks passed and the same setup, hold, power and drop
+as release 4.1. It is not yet a release: `make signoff` of all seven
+configurations from a clean checkout was not run (see Status).
+<img src="doc/tld_metal_change.png" width="420" alt="changed nets of release 4.2 near the configuration unit">
+
+The second picture shows the nets that the change routed (highlighted) and
+the taken spares and changed registers near the configuration unit
+(`make metal-picture`).
+
 The picture is the routed block of release 4.1 (run 025's layout G, rebuilt
 in run 027). **Release 4.1 is commit 39ce061.** It is release 4.0's
 revision 1.2 laid out again on the same outline, pins and grid with 1,149
@@ -53,27 +67,27 @@ from run 027 (`make signoff` from a clean checkout of commit d71be9d), whose
 sign-off of `signoff/tld_spare.toml` holds release 4.0's limits unchanged;
 run 027 rebuilt releases 1.0 to 4.0 bit for bit.
 
-| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) | release 4.0 (run 022) | release 4.1 (run 027) |
-|---|---|---|---|---|---|---|---|
-| `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns |
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 | +12.0 ps, TNS 0 | +12.5 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF | +28.5 ps at SS, +6.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF |
-| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup | +4.65 ns setup | +4.61 ns setup |
-| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 |
-| branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
-| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
-| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed | 49,228 synthesized; 60,997 placed | 49,228 synthesized; 62,666 placed, 61,517 without the 1,149 spares |
-| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% | 10.2% | 8.3% | 10.8% |
-| die | at most 39,941 um2 (2.0 to 4.1: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 | release 2.0's outline and pins | release 2.0's outline and pins | release 2.0's outline and pins |
-| starting utilization | 56% (2.0 to 4.1: 62.5%), within a point | 56.0% | the same | 62.5% | 62.2% | 62.3% | 62.3%; 67.9% placed with spares, 67.5% without |
-| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS | 0.93% VDD, 0.95% VSS | 0.69% VDD, 0.65% VSS | 0.64% VDD, 0.61% VSS |
-| withdrawn 256x128 macro | no instance | none | none | none | none | none | none |
-| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| LVS, clock checks, electrical | pass | pass | pass | pass | pass | pass | pass |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| power at TT on the workload | at most 75 mW (4.0 and 4.1) | 113.0 mW | 113.0 mW | 112.8 mW | 132.1 mW | 70.0 mW | 70.4 mW |
-| spare cells | about 78 groups, some 1,000 cells, every cell within about 16 um | none | none | none | none | none | 97 groups, 1,149 cells, 135.2 um2 (1.50% of the cell area), every cell within 16.7 um |
+| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) | release 4.0 (run 022) | release 4.1 (run 027) | release 4.2 (run 030) |
+|---|---|---|---|---|---|---|---|---|
+| `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns |
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 | +12.0 ps, TNS 0 | +12.5 ps, TNS 0 | +12.5 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF | +28.5 ps at SS, +6.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF |
+| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup | +4.65 ns setup | +4.61 ns setup | +4.61 ns setup |
+| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 |
+| branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
+| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
+| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed | 49,228 synthesized; 60,997 placed | 49,228 synthesized; 62,666 placed, 61,517 without the 1,149 spares | 48,991 synthesized (revision 1.3, for the proofs); 62,666 placed, 4 spares taken |
+| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% | 10.2% | 8.3% | 10.8% | 10.8% |
+| die | at most 39,941 um2 (2.0 to 4.1: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 | release 2.0's outline and pins | release 2.0's outline and pins | release 2.0's outline and pins | release 4.1's outline and pins |
+| starting utilization | 56% (2.0 to 4.1: 62.5%), within a point | 56.0% | the same | 62.5% | 62.2% | 62.3% | 62.3%; 67.9% placed with spares, 67.5% without | release 4.1's |
+| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS | 0.93% VDD, 0.95% VSS | 0.69% VDD, 0.65% VSS | 0.64% VDD, 0.61% VSS | 0.64% VDD, 0.61% VSS |
+| withdrawn 256x128 macro | no instance | none | none | none | none | none | none | none |
+| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| LVS, clock checks, electrical | pass | pass | pass | pass | pass | pass | pass | pass |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | passed (3 of 3) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| power at TT on the workload | at most 75 mW (4.0 and 4.1) | 113.0 mW | 113.0 mW | 112.8 mW | 132.1 mW | 70.0 mW | 70.4 mW | 70.4 mW |
+| spare cells | about 78 groups, some 1,000 cells, every cell within about 16 um | none | none | none | none | none | 97 groups, 1,149 cells, 135.2 um2 (1.50% of the cell area), every cell within 16.7 um | 4 taken (groups g012 and g013), 1,145 left |
 
 Placed counts leave out taps and fill. The block draws 113.0 mW at TT on
 the workload in 1.0 and 1.1, and 112.8 mW in 2.0, about 96.5 mW of it in the
@@ -189,6 +203,21 @@ plan's section Spare cells for metal-only changes gives the design and run
 | CI | `ci-spare-layout` | placement, the proof of the placed netlist, `--early`, the placed-layout checks and the spare check with its faults |
 | pictures | `spare-pictures`, `spare-groups-picture` | the README's layout and the integration notes' spare groups |
 | studies | `slack-gap`, `line-read-launch` | the flow's timing against sign-off's endpoint by endpoint on both extractions, and each buffer pair's clock arrival against the registers that capture the line (`flow/slack_gap.mk`) |
+
+Release 4.2 (level `tld_metal`) is revision 1.3 made on release 4.1's final
+layout in metal alone. The plan's section Metal-only change: revision 1.3
+(release 4.2) gives the design and run 029 the change.
+
+| step | make target | what it does |
+|---|---|---|
+| source | `metal-design`, `metal-cases-check` | revision 1.2's RTL and revision 1.1's bench copied to `build/metal/src` with `eco/metal_rtl.patch` and `eco/metal_bench.patch`, and the patched cases against the patched generator |
+| function | `metal-port-compare`, `metal-port-compare-fault`, `metal-xcheck` | every case's port trace against revision 1.2's, passing only where the change predicts, its held-read fault, and the four-state runs |
+| synthesis and proof | `metal-synth`, `metal-equiv-synth` | revision 1.3 synthesized with release 4.1's settings, for the proofs only, and the proof of that netlist |
+| change | `metal-start-check`, `metal-layout`, `metal-final` | release 4.1's final DEF and netlist against `runs/released.sha256`, the change stage with its change record and layer check, then release 4.1's final stage and GDS |
+| views | `metal-handoff` | views in `build/metal/handoff`, checked as release 4.1's are, with release 4.1's pin table |
+| checks | `metal-own-checks`, `metal-check-drop`, `metal-check-layers-fault`, `metal-spare-check-fault`, `metal-gds-compare-fault` | the layer check, the spare check with the change record, the GDS comparison, release 4.1's other own checks, drop shares, and the faults of the new checks |
+| CI | `ci-metal` | sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` of `tld_metal`, the function checks and the proof of the synthesized netlist |
+| picture | `metal-picture` | the changed nets near the configuration unit, `doc/tld_metal_change.png` |
 
 ### The clock-gated grade
 
@@ -340,6 +369,20 @@ Every check of the project's own has a `[[fault]]` entry in
 | `runs/` | run table, run records, the recorded sign-off figures and the released layouts' hashes |
 
 ## Status
+
+Release 4.2 (revision 1.3 as a metal-only change on release 4.1) is built
+and signed off as a level but not released. Run 029 made the change (4
+spares taken, 12 nets changed on M1 to M4, sign-off's `frozen` 17 of 17),
+and run 030, the level's first whole run with `--record` on the commits up
+to d168442, gave SIGNOFF PASS for `tld_metal` (30 passed, faults 9 of 9,
+goals 11 of 11) with every own check of the level passing (layer check,
+spare check with the change record, GDS comparison, floorplan, scan shift,
+clock tree, clock gates, four-state runs, drop shares, hand-off views) and
+CI green with revision 1.3's job (476 s). Open for release 4.2: `make
+signoff` of all seven configurations from a clean checkout, the release
+run, and the project's own equivalence run of the final netlist against
+revision 1.3's RTL, which ends inconclusive (exit 2) while sign-off's
+`equiv` and `rtl` pass (run 029).
 
 Release 4.1 is signed off. Run 025's first whole run of `tld_spare` with
 --record gave SIGNOFF PASS (29 passed, faults 19 of 19, goals 6 of 6), whose
