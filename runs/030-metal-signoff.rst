@@ -40,3 +40,12 @@ faults run in ``make`` targets (CI and ``make signoff``).
 Not run: ``make signoff`` of all seven configurations from a clean checkout,
 so releases 1.0 to 4.1 were not rebuilt in this run, and the level was
 built on the build folder in which release 4.1 had been made in run 027.
+
+Release run (run 031)
+---------------------
+
+``signoff run signoff/tld_metal.toml --release -j 6`` on the same build
+after ``runs/signoff.csv`` gained the record (commit d7bc53e) gave SIGNOFF
+PASS with 31 passed and nothing open: lock 2 of 2, record 20 of 20, frozen
+17 of 17, faults 9 of 9, goals 11 of 11. It did not rebuild anything, so it
+is not the clean-checkout release run that the other releases had.

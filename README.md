@@ -378,7 +378,9 @@ to d168442, gave SIGNOFF PASS for `tld_metal` (30 passed, faults 9 of 9,
 goals 11 of 11) with every own check of the level passing (layer check,
 spare check with the change record, GDS comparison, floorplan, scan shift,
 clock tree, clock gates, four-state runs, drop shares, hand-off views) and
-CI green with revision 1.3's job (476 s). Open for release 4.2: `make
+CI green with revision 1.3's job (476 s). `signoff run
+signoff/tld_metal.toml --release` on that build passed with nothing open
+(run 031: 31 passed, record 20 of 20). Open for release 4.2: `make
 signoff` of all seven configurations from a clean checkout, the release
 run, and the project's own equivalence run of the final netlist against
 revision 1.3's RTL, which ends inconclusive (exit 2) while sign-off's
