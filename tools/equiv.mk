@@ -29,7 +29,7 @@ EQUIV_LIBS = $(sort $(wildcard $(BUILD_DIR)/platform/lib/asap7sc7p5t_*_SS_*)) \
 comma := ,
 space := $(subst ,, )
 
-.PHONY: equiv equiv-ref
+.PHONY: equiv equiv-ref equiv-pair equiv-pair-fault
 
 $(BUILD_DIR)/place/tld_placed.v: $(PLACED_DB)
 
@@ -62,3 +62,36 @@ equiv: $(EQUIV_REF) $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  grep -h -e 'Verdict' -e 'Found difference for' equiv/run.log | sed 's/^.*\] //'; \
 	  echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s, log in $(EQUIV_DIR)/run.log"; \
 	  test $$status -eq 0
+
+# Netlist against netlist, register by register
+# EQUIV_GOLDEN_NETLIST is proved against EQUIV_NETLIST with registers
+# paired (tools/equiv_pair.yaml.in); the job, its report and log are named
+# EQUIV_PAIR_NAME in the equiv folder.
+EQUIV_PAIR_NAME ?= pair
+equiv-pair: $(EQUIV_GOLDEN_NETLIST) $(EQUIV_NETLIST)
+	@test -s "$(EQUIV_GOLDEN_NETLIST)" || { echo "equiv-pair: no golden netlist '$(EQUIV_GOLDEN_NETLIST)'"; exit 1; }
+	@test -s $(EQUIV_NETLIST) || { echo "equiv-pair: no netlist $(EQUIV_NETLIST)"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)
+	python3 $(PROJECT_DIR)/tools/equiv_netlist.py $(EQUIV_GOLDEN_NETLIST) $(EQUIV_DIR)/$(EQUIV_PAIR_NAME)_golden.v \
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS))
+	python3 $(PROJECT_DIR)/tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_PAIR_NAME)_candidate.v \
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS))
+	sed -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@GOLDEN@|$(EQUIV_PAIR_NAME)_golden.v|' \
+	  -e 's|@CANDIDATE@|$(EQUIV_PAIR_NAME)_candidate.v|' -e 's|@NAME@|$(EQUIV_PAIR_NAME)|g' \
+	  -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	  -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst $(BUILD_DIR)/%,'%',$(EQUIV_LIBS)))|" \
+	  $(PROJECT_DIR)/tools/equiv_pair.yaml.in > $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).yaml
+	@rm -f $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).json $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).log
+	@cd $(EQUIV_ROOT) && start=$$(date +%s); \
+	  $(EQUIV_TOOL) --config equiv/$(EQUIV_PAIR_NAME).yaml > equiv/$(EQUIV_PAIR_NAME).out 2>&1; status=$$?; \
+	  grep -h -e 'Verdict' -e 'Found difference for' equiv/$(EQUIV_PAIR_NAME).out | sed 's/^.*\] //'; \
+	  echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s, log in $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).out"; \
+	  test $$status -eq 0
+
+# A fault: the paired proof of EQUIV_NETLIST must fail, and its verdict
+# must name EQUIV_FAULT_REGISTER (a pattern) as the register that differs.
+equiv-pair-fault:
+	@test -n "$(EQUIV_FAULT_REGISTER)" || { echo "equiv-pair-fault: no EQUIV_FAULT_REGISTER"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/tools/equiv.mk equiv-pair > $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).make.log 2>&1; \
+	  status=$$?; grep -e 'Verdict' -e 'eqcheck exit' $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).make.log; \
+	  test $$status -ne 0 && grep -q 'Verdict: .*$(EQUIV_FAULT_REGISTER).*differs' $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).make.log
