@@ -191,7 +191,7 @@ signoff-tld_spare:
 # stage checks against the released hashes before it reads it.
 signoff-tld_metal:
 	$(call signoff_stream,tld_metal,\
-	  metal-handoff metal-own-checks metal-equiv metal-check-drop metal-check-layers-fault metal-spare-check-fault \
+	  metal-handoff metal-own-checks metal-equiv metal-equiv-fault metal-check-drop metal-check-layers-fault metal-spare-check-fault \
 	  metal-gds-compare-fault metal-picture,\
 	  $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(METAL_SIGNOFF_FLAGS))
 

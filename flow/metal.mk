@@ -69,17 +69,33 @@ metal-pin-table-check:
 metal-handoff-check-%:
 	$(MAKE) handoff-check-$* $(METAL_VARS) PIN_TABLE=$(SPARE_PIN_TABLE) PIN_TABLE_TITLE="$(SPARE_PIN_TITLE)"
 
-# Proofs: revision 1.3's synthesized netlist in CI, the final netlist in
-# sign-off
-.PHONY: metal-equiv-synth metal-equiv
+# Proofs: revision 1.3's synthesized netlist against its RTL in CI; in
+# sign-off, that proof and then the final netlist against the synthesized
+# one, register by register. The final netlist is release 4.1's with the
+# change made by spares, and a proof straight from the RTL ends with no
+# answer (run 032): revision 1.3's synthesis shares no internal names with
+# it, and release 4.1's differs from revision 1.3 at the changed registers.
+.PHONY: metal-equiv-synth metal-equiv metal-equiv-fault
 metal-equiv-synth: metal-synth
 	$(MAKE) -f $(PROJECT_DIR)/tools/equiv.mk $(METAL_VARS) SYNTH_NETLIST=$(METAL_SYNTH) \
 	  EQUIV_NETLIST=$(METAL_SYNTH) equiv
 
-metal-equiv: metal-final metal-synth
-	$(MAKE) -f $(PROJECT_DIR)/tools/equiv.mk $(METAL_VARS) SYNTH_NETLIST=$(METAL_SYNTH) \
-	  EQUIV_NETLIST=$(METAL_FINAL_NETLIST) -o $(METAL_ROUTED) -o $(METAL_FLOW)/route/tld_routed.def \
-	  -o $(METAL_FINAL_NETLIST) equiv
+METAL_EQUIV_PAIR = $(MAKE) -f $(PROJECT_DIR)/tools/equiv.mk $(METAL_VARS) SYNTH_NETLIST=$(METAL_SYNTH) \
+  EQUIV_GOLDEN_NETLIST=$(METAL_SYNTH) -o $(METAL_ROUTED) -o $(METAL_FLOW)/route/tld_routed.def \
+  -o $(METAL_FINAL_NETLIST) equiv-pair
+metal-equiv: metal-final metal-equiv-synth
+	$(METAL_EQUIV_PAIR) EQUIV_NETLIST=$(METAL_FINAL_NETLIST)
+
+# The fault takes the XNOR2 for the XOR2 that gives IRQ_ENABLE bit 6 its
+# reset value, and the paired proof must fail on that register.
+METAL_EQUIV_FAULT := $(METAL_FLOW)/fault/tld_final_xnor.v
+metal-equiv-fault: metal-final metal-synth
+	@mkdir -p $(dir $(METAL_EQUIV_FAULT))
+	sed 's/^ XOR2x1_ASAP7_75t_R spare_g013_xor2 / XNOR2x1_ASAP7_75t_R spare_g013_xor2 /' $(METAL_FINAL_NETLIST) \
+	  > $(METAL_EQUIV_FAULT)
+	test "$$(diff $(METAL_FINAL_NETLIST) $(METAL_EQUIV_FAULT) | grep -c '^> ')" = 1
+	$(METAL_EQUIV_PAIR)-fault EQUIV_NETLIST=$(METAL_EQUIV_FAULT) EQUIV_PAIR_NAME=pair_fault \
+	  EQUIV_FAULT_REGISTER='u_csr.irq_enable\[6\]'
 
 # Own checks of the final layout
 # The layer check holds the final DEF to the change record; the floorplan,
