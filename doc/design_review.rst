@@ -643,4 +643,4 @@ plan was fixed before the change was made.
        (an XNOR2 with a true copy). The stage takes the free spare of each
        kind nearest to the pins it joins.
      - The change record and the spare check of ``tld_metal``, and its
-       equivalence proofs (run 029).
+       equivalence proofs (runs 029 and 032).

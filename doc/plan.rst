@@ -996,7 +996,10 @@ Checks and proofs
 ~~~~~~~~~~~~~~~~~
 
 The final netlist is proved against revision 1.3's resynthesized netlist
-and RTL by sign-off and by the project's own equivalence run. The spare
+and RTL by sign-off, and by the project's own equivalence run in two steps:
+revision 1.3's RTL against its synthesized netlist, then that netlist
+against the final one register by register (run 032; the direct proof
+ends with no answer). The spare
 check reads the change record: the taken spares drive only their recorded
 nets, every other spare is as in release 4.1, and a table gives the spares
 that remain by kind and place. ``checks/gds_layers.py`` compares the GDS of

@@ -30,3 +30,4 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 029,2026-12-22,427d03c,eco,1.066,15.2,0.0,9.4,0,0,8992.2,35858,"metal-only change of revision 1.3 on release 4.1's final DEF: 4 spares taken (g012, g013), 12 nets changed on M1 to M4, layer check and frozen 17 of 17 pass (no cell added, removed, resized or moved); changed paths setup +379.1 ps at least, hold at FF +32.0 ps at least; own equivalence run inconclusive (flow's timing in this row)"
 030,2026-12-22,d168442,signoff,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"tld_metal first whole run with --record: SIGNOFF PASS, 30 passed, faults 9 of 9, goals 11 of 11, frozen figures 0/0/0/0 and 12 nets rerouted, 70.42 mW, drop 0.643% VDD 0.614% VSS, equal to release 4.1"
 031,2026-12-22,d7bc53e,release,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"signoff run --release of tld_metal on the run 030 build: SIGNOFF PASS, 31 passed, lock 2/2, record 20/20, faults 9/9, goals 11/11, frozen 17/17, nothing open; no clean-checkout make signoff of the seven configurations"
+032,2026-12-22,bb71174,proof,1.066,,,,,,,35858,"release 4.2 final netlist against revision 1.3: five direct proofs from the RTL end with exit 2 (revision 1.3 hints, release 4.1 hints with 3 points undecided, those with the change made in the guide stages, reset named, longer budget); taken: RTL against synthesized netlist (exit 0), then synthesized against final register by register (exit 0, 3 s); its XNOR2 fault fails on irq_enable[6]"

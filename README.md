@@ -213,6 +213,7 @@ layout in metal alone. The plan's section Metal-only change: revision 1.3
 | source | `metal-design`, `metal-cases-check` | revision 1.2's RTL and revision 1.1's bench copied to `build/metal/src` with `eco/metal_rtl.patch` and `eco/metal_bench.patch`, and the patched cases against the patched generator |
 | function | `metal-port-compare`, `metal-port-compare-fault`, `metal-xcheck` | every case's port trace against revision 1.2's, passing only where the change predicts, its held-read fault, and the four-state runs |
 | synthesis and proof | `metal-synth`, `metal-equiv-synth` | revision 1.3 synthesized with release 4.1's settings, for the proofs only, and the proof of that netlist |
+| final proof | `metal-equiv`, `metal-equiv-fault` | the proof of the synthesized netlist, then the final netlist against it register by register (run 032), and its fault (an XNOR2 for the XOR2 of `IRQ_ENABLE` bit 6) |
 | change | `metal-start-check`, `metal-layout`, `metal-final` | release 4.1's final DEF and netlist against `runs/released.sha256`, the change stage with its change record and layer check, then release 4.1's final stage and GDS |
 | views | `metal-handoff` | views in `build/metal/handoff`, checked as release 4.1's are, with release 4.1's pin table |
 | checks | `metal-own-checks`, `metal-check-drop`, `metal-check-layers-fault`, `metal-spare-check-fault`, `metal-gds-compare-fault` | the layer check, the spare check with the change record, the GDS comparison, release 4.1's other own checks, drop shares, and the faults of the new checks |
