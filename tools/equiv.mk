@@ -90,8 +90,10 @@ equiv-pair: $(EQUIV_GOLDEN_NETLIST) $(EQUIV_NETLIST)
 
 # A fault: the paired proof of EQUIV_NETLIST must fail, and its verdict
 # must name EQUIV_FAULT_REGISTER (a pattern) as the register that differs.
+# The inner make takes both netlists as they are (-o is not passed down).
 equiv-pair-fault:
 	@test -n "$(EQUIV_FAULT_REGISTER)" || { echo "equiv-pair-fault: no EQUIV_FAULT_REGISTER"; exit 1; }
-	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/tools/equiv.mk equiv-pair > $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).make.log 2>&1; \
+	@$(MAKE) --no-print-directory -f $(PROJECT_DIR)/tools/equiv.mk -o $(EQUIV_GOLDEN_NETLIST) -o $(EQUIV_NETLIST) equiv-pair \
+	  > $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).make.log 2>&1; \
 	  status=$$?; grep -e 'Verdict' -e 'eqcheck exit' $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).make.log; \
 	  test $$status -ne 0 && grep -q 'Verdict: .*$(EQUIV_FAULT_REGISTER).*differs' $(EQUIV_DIR)/$(EQUIV_PAIR_NAME).make.log
