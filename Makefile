@@ -190,9 +190,7 @@ signoff-tld_spare:
 # The metal-only change starts from release 4.1's final layout, which its
 # stage checks against the released hashes before it reads it.
 signoff-tld_metal:
-	$(call signoff_stream,tld_metal,\
-	  metal-handoff metal-own-checks metal-equiv metal-equiv-fault metal-check-drop metal-check-layers-fault metal-spare-check-fault \
-	  metal-gds-compare-fault metal-picture,\
+	$(call signoff_stream,tld_metal,metal-signoff-build,\
 	  $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(METAL_SIGNOFF_FLAGS))
 
 # Releases 1.0 to 4.1 still come out as released: their final DEFs and

@@ -107,16 +107,18 @@ metal-own-checks: metal-final
 	$(MAKE) -k $(METAL_CHECKS)
 
 METAL_CHECK_DEF ?= $(METAL_FINAL_DEF)
+METAL_CHECK_LAYERS_OUT ?= $(METAL_FLOW)/final/tld_metal_layers.txt
 metal-check-layers:
 	python3 flow/metal_layers.py --start $(METAL_START) --changed $(METAL_CHECK_DEF) --record $(METAL_CHANGE) \
-	  --out $(METAL_FLOW)/final/tld_metal_layers.txt
+	  --out $(METAL_CHECK_LAYERS_OUT)
 
 # The fault adds a via on V4 to a changed net, which the check must name.
 METAL_LAYERS_FAULT := $(METAL_FLOW)/fault/tld_final.def
 metal-check-layers-fault:
 	@mkdir -p $(dir $(METAL_LAYERS_FAULT))
 	python3 tests/faults/metal_upper_via.py $(METAL_FINAL_DEF) $(METAL_CHANGE) $(METAL_LAYERS_FAULT)
-	@$(MAKE) --no-print-directory metal-check-layers METAL_CHECK_DEF=$(METAL_LAYERS_FAULT) > $(METAL_FLOW)/fault/layers.log 2>&1; \
+	@$(MAKE) --no-print-directory metal-check-layers METAL_CHECK_DEF=$(METAL_LAYERS_FAULT) \
+	  METAL_CHECK_LAYERS_OUT=$(METAL_FLOW)/fault/tld_metal_layers.txt > $(METAL_FLOW)/fault/layers.log 2>&1; \
 	  status=$$?; cat $(METAL_FLOW)/fault/layers.log | grep 'metal_layers'; \
 	  test $$status -ne 0 && grep -q 'metal_layers: FAIL net .*: shapes on V4 or above differ' $(METAL_FLOW)/fault/layers.log
 
@@ -157,6 +159,14 @@ metal-drop-share:
 
 # Picture of the changed nets near the configuration unit, the README's
 METAL_PICTURE := $(METAL_FLOW)/final/tld_metal_change.png
+# The level's part of make signoff. The checks and their faults read the
+# files as they are and make nothing, so the final layout is made first:
+# on a clean build, side by side with it, they found no change record.
+.PHONY: metal-signoff-build
+metal-signoff-build: metal-final
+	$(MAKE) metal-handoff metal-own-checks metal-equiv metal-equiv-fault metal-check-drop metal-check-layers-fault \
+	  metal-spare-check-fault metal-gds-compare-fault metal-picture
+
 .PHONY: metal-picture
 $(METAL_PICTURE): $(METAL_FINAL_DEF) $(METAL_CHANGE) $(PROJECT_DIR)/flow/metal_picture.tcl
 	cd $(PROJECT_DIR) && env QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(METAL_FLOW) PICTURE_DEF=$(METAL_FINAL_DEF) \
