@@ -1,10 +1,10 @@
 Run 032: the project's own proof of release 4.2's final netlist
 ================================================================
 
-The final netlist of ``tld_metal`` (sha256 a4b96674, made in this run by
-the change stage of run 029 in an empty build folder on commit 1bbff8e,
-after release 4.1's final DEF and netlist were rebuilt equal to
-``runs/released.sha256``) against
+The final netlist of ``tld_metal``, made in this run by the change stage
+of run 029 in an empty build folder on commit 1bbff8e, after release 4.1's
+final DEF and netlist were rebuilt equal to ``runs/released.sha256``,
+against
 revision 1.3's RTL. Run 029 had left this proof without an answer; this
 run tried five jobs that prove it directly and one that proves it in two
 steps. Each job ran in ``build/metal/flow`` with the equivalence checker
@@ -28,7 +28,7 @@ gives, with these differences:
 5   as 3, with a wall budget of 3,600 s              6        exit 2 after 643 s: the ladder's share
                                                               does not grow with the wall budget
 6a  revision 1.3's RTL against its synthesized       4        exit 0 (``metal-equiv-synth``, as in CI)
-    netlist (sha256 06da0f9e)
+    netlist
 6b  that synthesized netlist against the final       4        exit 0 after 3 s
     netlist, registers paired one to one
 ==  ===============================================  =======  ==========================================
@@ -58,6 +58,12 @@ final netlist. Step b then ends with exit 2 after 23 s, its verdict naming
 ``u_csr.irq_enable[6]`` as the register whose data differs, and the fault
 target passes only on that. Run once by hand on the good netlist, the fault
 target failed, since the proof passed.
+
+The copies of both netlists that the jobs read are byte for byte those
+that run 033 made from a clean checkout (final netlist sha256 c6252789,
+synthesized netlist f7642705). The build folder of this run was then
+overwritten by a hand-made call that rebuilt its synthesis and final stage
+without the level's settings, so its own files were not kept.
 
 Not run: revision 1.3's RTL against revision 1.2's where the change does
 not reach. The checker takes no list of registers to leave out, so it
