@@ -14,10 +14,13 @@ shadow banks, on the memory release that withdrew `fakeram_256x128`.
 0x0C0) made in the metal and via layers of release 4.1's routed layout with
 four of its spare cells: no cell added, removed, resized or moved, 12 nets
 rerouted, only M2 to M4 and V1 to V3 changed (runs 029 and 030). Its
-sign-off (`signoff/tld_metal.toml`, first whole run with `--record`) gave
-SIGNOFF PASS with 30 checks passed and the same setup, hold, power and drop
-as release 4.1. It is not yet a release: `make signoff` of all seven
-configurations from a clean checkout was not run (see Status).
+sign-off (`signoff/tld_metal.toml`) gave SIGNOFF PASS with the same setup,
+hold, power and drop as release 4.1: 30 passed in its first whole run with
+`--record` (run 030), and 31 passed (lock 2 of 2, record 20 of 20, frozen
+17 of 17) in `make signoff` from a clean checkout, which also gave SIGNOFF
+PASS for the other six configurations and rebuilt releases 1.0 to 4.1 bit
+for bit (run 033, in two passes; see Status). The final netlist is proved
+against revision 1.3's RTL in two steps (run 032).
 <img src="doc/tld_metal_change.png" width="420" alt="changed nets of release 4.2 near the configuration unit">
 
 The second picture shows the nets that the change routed (highlighted) and
@@ -42,9 +45,9 @@ is commit e950e04** (revision 1.1's function on a die a tenth smaller),
 `ID` 0x544C4402, made as a functional ECO on release 1.0's routed database),
 and **release 1.0 is commit c6fcb21**. `make` still rebuilds the first five
 bit for bit, and `make signoff` checks that. `make signoff` from a clean
-checkout gives SIGNOFF PASS for all six configurations (run 027), and
-`signoff run signoff/tld_spare.toml --release` on the release commit passes
-with nothing open (run 028).
+checkout gives SIGNOFF PASS for all seven configurations (run 033), and
+`signoff run signoff/tld_spare.toml --release` on release 4.1's commit
+passed with nothing open (run 028).
 
 ## Targets and results
 
@@ -67,7 +70,7 @@ from run 027 (`make signoff` from a clean checkout of commit d71be9d), whose
 sign-off of `signoff/tld_spare.toml` holds release 4.0's limits unchanged;
 run 027 rebuilt releases 1.0 to 4.0 bit for bit.
 
-| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) | release 4.0 (run 022) | release 4.1 (run 027) | release 4.2 (run 030) |
+| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) | release 4.0 (run 022) | release 4.1 (run 027) | release 4.2 (runs 030 and 033) |
 |---|---|---|---|---|---|---|---|---|
 | `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns |
 | setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 | +12.0 ps, TNS 0 | +12.5 ps, TNS 0 | +12.5 ps, TNS 0 |
@@ -113,6 +116,20 @@ Its estimate is derived in run 010's record.
 | cells removed (old read-mux gates, listed in the `[frozen]` table) | as listed | 152 |
 | cells resized | (recorded) | 0 |
 | nets rerouted | at most 1,000 | 797 |
+
+Release 4.2's `[frozen]` comparison starts from release 4.1's final DEF as
+released; its goals in `signoff/tld_metal.toml` derive from the change
+(run 029: 3 register inputs, 4 new nets, 3 taps and 2 tie nets).
+
+| `[frozen]` figure | goal | run 030 | run 033 |
+|---|---|---|---|
+| cells added, removed, resized, moved | at most 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| nets rerouted | at most 12 | 12 | 12 |
+| kept: base layers, placement, clock tree, ports, pins, pin order, outline | no change | 7 of 7 | 7 of 7 |
+| kept layers V4, M5 to M9 | no change | 10 of 10 | 10 of 10 |
+| layers that differ (GDS comparison) | none below M1 | M2, M3, M4, V1, V2, V3 | M2, M3, M4, V1, V2, V3 |
+| changed paths, setup at SS | at least 0 | +636.7, +635.4, +379.1 ps (run 029) | the same |
+| changed paths, hold at FF | at least 0 | +63.0, +60.9, +32.0 ps (run 029) | the same |
 
 ## Building and testing
 
@@ -371,21 +388,27 @@ Every check of the project's own has a `[[fault]]` entry in
 
 ## Status
 
-Release 4.2 (revision 1.3 as a metal-only change on release 4.1) is built
-and signed off as a level but not released. Run 029 made the change (4
-spares taken, 12 nets changed on M1 to M4, sign-off's `frozen` 17 of 17),
-and run 030, the level's first whole run with `--record` on the commits up
-to d168442, gave SIGNOFF PASS for `tld_metal` (30 passed, faults 9 of 9,
-goals 11 of 11) with every own check of the level passing (layer check,
-spare check with the change record, GDS comparison, floorplan, scan shift,
-clock tree, clock gates, four-state runs, drop shares, hand-off views) and
-CI green with revision 1.3's job (476 s). `signoff run
-signoff/tld_metal.toml --release` on that build passed with nothing open
-(run 031: 31 passed, record 20 of 20). Open for release 4.2: `make
-signoff` of all seven configurations from a clean checkout, the release
-run, and the project's own equivalence run of the final netlist against
-revision 1.3's RTL, which ends inconclusive (exit 2) while sign-off's
-`equiv` and `rtl` pass (run 029).
+Release 4.2 (revision 1.3 as a metal-only change on release 4.1) is signed
+off. Run 029 made the change (4 spares taken, 12 nets changed on M1 to M4,
+sign-off's `frozen` 17 of 17), and run 030, the level's first whole run
+with `--record` on the commits up to d168442, gave SIGNOFF PASS for
+`tld_metal` (30 passed, faults 9 of 9, goals 11 of 11). Run 032 proved the
+final netlist against revision 1.3's RTL in two steps (`metal-equiv`: the
+RTL against revision 1.3's synthesized netlist, then that netlist against
+the final one register by register), where five jobs that prove it
+straight from the RTL end with no answer; its fault is caught. Run 033,
+`make signoff SIGNOFF_JOBS=8 TOOL_THREADS=8 SIGNOFF_STREAMS=2` from a clean
+checkout of bb71174 beside the locked files, gave SIGNOFF PASS for six
+configurations in 78 minutes at a peak of 36.9 GB and stopped in
+`tld_metal`'s stream, whose layer-check fault had run beside the change
+stage on the empty build; after the fix (1d573e3, make order only) the same
+clone ran that stream (built in 12 min, signed off in 14) and the released
+check in 27 minutes: SIGNOFF PASS `tld_metal` (31 passed, lock 2 of 2,
+record 20 of 20, faults 9 of 9, goals 11 of 11, frozen 17 of 17), every own
+check passing, releases 1.0 to 4.1 bit for bit. So the seven configurations
+passed from one clean clone in two passes, not in one uninterrupted run.
+Revision 1.3's RTL against revision 1.2's where the change does not reach
+was not run: the checker takes no list of registers to leave out.
 
 Release 4.1 is signed off. Run 025's first whole run of `tld_spare` with
 --record gave SIGNOFF PASS (29 passed, faults 19 of 19, goals 6 of 6), whose
@@ -417,6 +440,25 @@ the integration notes for 4.1.
 
 Open or weak, each written up in `runs/` or `doc/`:
 
+- Release 4.2's change was routed in the router's incremental session,
+  not in a scratch session with every other net held as special wiring;
+  that every other net stayed as released is shown by the stage's layer
+  check and sign-off's `frozen`, not guaranteed by the router (run 029).
+- The interrupt-enable forms are XOR2 cells with an inverted reset copy
+  (the only reset copies on M1 to M4 near the registers are inverted), not
+  the plan's XNOR2 with `cfg_rst_n`, and the spares come from the groups
+  g012 and g013 (11 to 13 um away), not the unit's group g077 (16 to 20 um).
+- The port comparison of revisions 1.2 and 1.3 cannot see `ERROR`, so
+  inside the predicted window it accepts `cfg_irq` higher in 1.3 where bits
+  6 and 7 are clear; the bench checks those levels.
+- The proof of release 4.2's final netlist rests on two steps, and its
+  second step lets registers hold their partner's complement and leaves
+  crossings to sign-off (`tools/README.rst`).
+- The changed-nets picture draws every net, so it is busy; the main picture
+  stays release 4.1's.
+- `checks/spare_cells.py` stops with a Python error instead of its FAIL
+  line if a layout has other than three macro rows (a name out of scope);
+  no run reaches it.
 - The proof of revision 1.2's RTL against revision 1.1's is narrower than
   register for register: registers are free and matched one way (each
   power-up of 1.2 acts as some power-up of 1.1), the macros' gated clocks
