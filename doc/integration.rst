@@ -768,6 +768,10 @@ Release 4.2 is revision 1.3 made in the metal and via layers of release
 masks unchanged and new masks for M1 to M4 and V1 to V3 only. Its views in
 ``build/metal/handoff`` replace release 4.1's for those parts. Ports, pins,
 outline, supply straps, clock trees and every cell are release 4.1's.
+Release 4.2 is commit 0e8ebd4: ``make signoff`` from a clean checkout
+signed it off with the six other configurations (run 033), and its release
+run passed (run 034). Its final netlist is proved against revision 1.3's
+RTL in two steps (run 032).
 
 What software sees
 ~~~~~~~~~~~~~~~~~~

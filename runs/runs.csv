@@ -32,3 +32,4 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 031,2026-12-22,d7bc53e,release,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"signoff run --release of tld_metal on the run 030 build: SIGNOFF PASS, 31 passed, lock 2/2, record 20/20, faults 9/9, goals 11/11, frozen 17/17, nothing open; no clean-checkout make signoff of the seven configurations"
 032,2026-12-22,bb71174,proof,1.066,,,,,,,35858,"release 4.2 final netlist against revision 1.3: five direct proofs from the RTL end with exit 2 (revision 1.3 hints, release 4.1 hints with 3 points undecided, those with the change made in the guide stages, reset named, longer budget); taken: RTL against synthesized netlist (exit 0), then synthesized against final register by register (exit 0, 3 s); its XNOR2 fault fails on irq_enable[6]"
 033,2026-12-22,1d573e3,signoff,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"make signoff of seven configurations from a clean clone: first pass (bb71174) SIGNOFF PASS for six in 78 min, peak 36.9 GB, tld_metal stream stopped by its layer fault running beside the change stage; after the make-order fix the same clone ran tld_metal (12 + 14 min, SIGNOFF PASS 31 passed, lock 2/2, record 20/20, frozen 17/17) and the released check (1.0 to 4.1 bit for bit) in 27 min"
+034,2026-12-22,0e8ebd4,release,1.066,12.5,0.0,8.8,0,0,8992.2,35858,"release 4.2: signoff run --release of tld_metal on the run 033 build, SIGNOFF PASS, 31 passed, lock 2/2, record 20/20, frozen 17/17, faults 9/9, goals 11/11, nothing open"

@@ -10,7 +10,7 @@ shadow banks, on the memory release that withdrew `fakeram_256x128`.
 
 <img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.1">
 
-**Release 4.2** is revision 1.3 (`ID` 0x544C4403, `IRQ_ENABLE` reset
+**Release 4.2 is commit 0e8ebd4**: revision 1.3 (`ID` 0x544C4403, `IRQ_ENABLE` reset
 0x0C0) made in the metal and via layers of release 4.1's routed layout with
 four of its spare cells: no cell added, removed, resized or moved, 12 nets
 rerouted, only M2 to M4 and V1 to V3 changed (runs 029 and 030). Its
@@ -20,7 +20,9 @@ hold, power and drop as release 4.1: 30 passed in its first whole run with
 17 of 17) in `make signoff` from a clean checkout, which also gave SIGNOFF
 PASS for the other six configurations and rebuilt releases 1.0 to 4.1 bit
 for bit (run 033, in two passes; see Status). The final netlist is proved
-against revision 1.3's RTL in two steps (run 032).
+against revision 1.3's RTL in two steps (run 032), and `signoff run
+signoff/tld_metal.toml --release` on the release commit passed with
+nothing open (run 034).
 <img src="doc/tld_metal_change.png" width="420" alt="changed nets of release 4.2 near the configuration unit">
 
 The second picture shows the nets that the change routed (highlighted) and
@@ -388,8 +390,12 @@ Every check of the project's own has a `[[fault]]` entry in
 
 ## Status
 
-Release 4.2 (revision 1.3 as a metal-only change on release 4.1) is signed
-off. Run 029 made the change (4 spares taken, 12 nets changed on M1 to M4,
+Release 4.2 (revision 1.3 as a metal-only change on release 4.1) is
+commit 0e8ebd4 and is signed off; its release run (run 034, `--release` on
+run 033's build) passed with nothing open (31 passed, lock 2 of 2, record
+20 of 20, frozen 17 of 17, faults 9 of 9, goals 11 of 11). The figures of
+release 4.2 come from runs 029, 030, 033 and 034; the commits after
+0e8ebd4 change records and documents only. Run 029 made the change (4 spares taken, 12 nets changed on M1 to M4,
 sign-off's `frozen` 17 of 17), and run 030, the level's first whole run
 with `--record` on the commits up to d168442, gave SIGNOFF PASS for
 `tld_metal` (30 passed, faults 9 of 9, goals 11 of 11). Run 032 proved the
