@@ -737,7 +737,8 @@ def macro_bands(layout, macros):
         x, y, width, height = cell_box(component, macros, layout["dbu"])
         rows.setdefault((component["master"], round(y, 3)), []).append((x, y, y + height))
     if len(rows) != 3:
-        stop(f"parse: {len(rows)} macro rows, not three")
+        print(f"spare_cells: FAIL parse: {len(rows)} macro rows, not three")
+        sys.exit(1)
     shadow, lower, upper = sorted(((key[1], max(top for _, _, top in boxes)) for key, boxes in rows.items()))
     west_edge = min(x for boxes in rows.values() for x, _, _ in boxes)
     bands = (("above the shadow row", shadow[1], lower[0]), ("between the buffer rows", lower[1], upper[0]),

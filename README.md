@@ -462,9 +462,12 @@ Open or weak, each written up in `runs/` or `doc/`:
   crossings to sign-off (`tools/README.rst`).
 - The changed-nets picture draws every net, so it is busy; the main picture
   stays release 4.1's.
-- `checks/spare_cells.py` stops with a Python error instead of its FAIL
-  line if a layout has other than three macro rows (a name out of scope);
-  no run reaches it.
+- `checks/spare_cells.py` stopped with a Python error instead of its FAIL
+  line if a layout had other than three macro rows (a name out of scope).
+  Mended after release 4.2's commit; called by hand on a layout with no
+  macros it prints its FAIL line and exits 1, and on run 033's build its
+  report for release 4.2 is unchanged. No fault of `spare-check-fault`
+  covers that line.
 - The proof of revision 1.2's RTL against revision 1.1's is narrower than
   register for register: registers are free and matched one way (each
   power-up of 1.2 acts as some power-up of 1.1), the macros' gated clocks
