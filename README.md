@@ -139,7 +139,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs six jobs side by side. The first is the sign-off command's `lock`,
+It runs seven jobs side by side. The first is the sign-off command's `lock`,
 `design`, `bench`, `mutants` and `coverage` checks of release 1.0
 (`signoff/tld.toml`) and revision 1.1 (`signoff/tld_eco.toml`), themselves
 side by side. The second is release 1.0's flow through placement (which
@@ -166,14 +166,17 @@ the spare groups, the proof of its placed netlist against revision 1.2's
 RTL, its early run, its placed-layout checks (as the fifth's, with the spare
 check and its five faults, the scan shift with the spare flip-flops listed
 apart, and the check that the committed group list is the generator's).
-On commit ae927cc it took 8 minutes 47 seconds from a clean clone on this
-machine, otherwise idle: 524 s for `make ci`, of which the function checks
-of releases 1.0 and 1.1 took 364 s, with at most 25.3 GB of memory in use.
-The commits after it change documents and run records only. `make model`
+The seventh does it for revision 1.3: sign-off's `lock`, `design`,
+`bench`, `mutants` and `coverage` of `tld_metal`, its function checks (the
+cases, the port comparison with revision 1.2 and its fault, the four-state
+runs), its synthesis and the proof of the synthesized netlist. On commit
+8228f68, `.ci/run` took 402 s from a clean clone with an empty HOME on this
+machine, otherwise idle (`make ci` 399 s). On commit ae927cc, with six
+jobs, it took 8 minutes 47 seconds, with at most 25.3 GB of memory in use. `make model`
 runs the Murphi models, outside CI.
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
-six configurations, two at a time (`SIGNOFF_STREAMS`), each from its build
+seven configurations, two at a time (`SIGNOFF_STREAMS`), each from its build
 to its sign-off run, longest first, and each stream prints its build and
 sign-off minutes: release 1.0's synthesis and layout to GDS, its hand-off
 views and checks and its own checks (scan shift through all 16 chains, the
@@ -186,11 +189,15 @@ on a sign-off drop run); for the clock-gated grade also the proof of
 revision 1.2's RTL against revision 1.1's (`gated-equiv-rtl`), its function
 checks as in CI and the clock-gate check of its three netlists; for the
 spare-cell layout its views, own checks with the spare check, proof and drop
-share; and the check that releases 1.0 to 4.0 come out with the final DEFs
-and netlists of runs 010, 013, 017 and 022 (`runs/released.sha256`). It
-took 86 minutes on eight threads in run 027, two configurations at
-a time, with at most 35.8 GB of the machine's 48 GB in use, against 64
-minutes for five configurations in run 022. Three at a time used all 48 GB
+share; for the metal-only change its views, own checks with the layer
+check, the spare check with the change record and the GDS comparison,
+their faults, the proof in two steps and its fault, and its picture; and
+the check that releases 1.0 to 4.1 come out with the final DEFs and
+netlists of runs 010, 013, 017, 022 and 027 (`runs/released.sha256`). In
+run 033 (eight threads, two configurations at a time) six configurations
+took 78 minutes with at most 36.9 GB of the machine's 48 GB in use, and
+`tld_metal`'s stream with the released check 27 more (12 minutes to build,
+14 to sign off); run 027 took 86 minutes for six. Three at a time used all 48 GB
 and lost one sign-off run for want of memory (run 021).
 
 ### The spare-cell layout
