@@ -153,11 +153,15 @@ request of the same ID.
 While ``rst_n`` is low, ``tile_cmd_ready``, ``m_axi_arvalid``,
 ``m_axi_rready``, ``idx_valid`` and ``state_valid`` are low from the first
 edge that samples it, and the configuration port holds its ready signals
-low. The ``clk`` ports accept their first transfer two to four cycles after
-``rst_n`` rises, and the configuration port one ``cfg_clk`` cycle after
-that. ``cfg_rst_n`` alone resets only the configuration port and
-``IRQ_ENABLE``. A transfer offered while a port is in reset waits and is
-taken once ready rises.
+low. ``tile_cmd_ready``, ``m_axi_rready`` and the configuration port's ready
+signals rise together. A tile command or R beat is first taken at the fourth
+``clk`` edge after the first edge that samples ``rst_n`` high, or the fifth
+when that edge is also a ``cfg_clk`` edge, and a configuration transfer at
+the first ``cfg_clk`` edge from then on. ``cfg_rst_n`` alone resets only the
+configuration port and ``IRQ_ENABLE``. The AXI4-Lite master or interconnect
+on ``cfg_clk`` must be reset with ``cfg_rst_n``, because the port drops a
+response that it owes and a half-taken write when it is reset. A transfer
+offered while a port is in reset waits and is taken once ready rises.
 
 Routing over the block, and the halo
 ------------------------------------
@@ -465,9 +469,10 @@ from run 022 unless a line says otherwise.
 What the chip must do differently:
 
 * ``scan_en`` is the test enable of every clock gate, so every memory and
-  every register is clocked in each shift cycle, as before. The chip holds
-  ``scan_en`` low in ``func`` as before; with ``scan_en`` high in ``func``
-  the block's function is unchanged, but its power is release 3.0's.
+  every register is clocked in each shift cycle, as before. ``scan_en`` must
+  be low in ``func``, since it shifts every chain (interface specification,
+  section Scan), and in the RTL the registers behind ``u_out_gate`` and
+  ``u_beat_gate`` load in every cycle while it is high.
 * Nothing else: the register map, reset behaviour, clocks and the domain
   rule (``cfg_clk`` is ``clk`` divided by two with aligned rising edges)
   are release 3.0's.

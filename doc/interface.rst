@@ -104,9 +104,10 @@ Tiles
 -----
 
 A tile command (``tile_cmd_addr``, ``tile_cmd_tile``) is accepted when the
-next context in round-robin order is free. The block holds up to ``CONTEXTS``
-tiles (8) at once. Tiles leave in the order of their commands, and each tile's
-outputs carry no gap from other tiles. Each tile ends with exactly one index
+next context in round-robin order is free. The first tile after ``rst_n``
+goes to context 0. The block holds up to ``CONTEXTS`` tiles (8) at once.
+Tiles leave in the order of their commands, and each tile's outputs carry no
+gap from other tiles. Each tile ends with exactly one index
 beat with ``idx_last`` set, which carries no indices (``idx_count`` is 0).
 That beat also has ``idx_error`` set when the tile ended with an error.
 
@@ -161,6 +162,8 @@ When a chain must stop (a call starts a new segment, a return ends one, or
 the tile ends), reads of that chain may still be outstanding. Their beats
 are accepted and discarded, and they start no further request. A call's
 request can leave at once, since the old beats of the same ID return first.
+When a tile's start or a call's target lies in tail bytes, whether that
+chunk is read before the tile ends with ``OFFSET`` is free.
 
 Tile commands and output links
 ------------------------------
@@ -222,7 +225,9 @@ first write to each register after a clear is always sent. Records whose
 compare started before a ``CLEAR_SHADOW`` command reaches the ``clk`` domain
 compare against the old contents, and later ones against the cleared
 contents. Which records fall on each side depends on timing, so software
-should issue the command between tiles.
+should issue the command between tiles. A ``CLEAR_SHADOW`` during a sweep
+does not restart it, except in the sweep's last cycle, where it starts a new
+sweep of 256 cycles.
 
 Back-to-back records that write one register are compared in order: the
 second compares against the value that the first wrote. The order is never
@@ -242,9 +247,19 @@ change registers of one bank (addresses equal modulo 8), the first two go at
 full rate, and each record from the third on costs one extra cycle.
 
 The sustained workload (the testbench's ``workload`` case) gives at least
-3.2 indices a cycle. A chain fetches one chunk a memory round trip, so at a
-100-cycle latency eight contexts bring about 8 x 56 / 103 = 4.4 payload bytes
-a cycle, which is the fetch-bound rate. A call always costs a round trip.
+3.2 indices a cycle. It has 36 tiles, the first four of 8, 16, 24 and 32
+records and the others of 40. The records are drawn at random in the
+proportions 80 delta records of four 1- or 2-byte deltas, 10 bitmask records
+with 14 to 28 set bits, 6 state records of one to four registers from an
+address below 512, 3 delta records of one to three deltas and 2 pads. Two
+tiles each call one of two shared segments of 30 such records. The memory
+offers a read's first beat 18 to 22 cycles after it takes the request, and
+every ready is high. The rate is the indices over the cycles from the first
+index beat that carries indices to the last, both included.
+
+A chain fetches one chunk a memory round trip, so at a 100-cycle latency
+eight contexts bring about 8 x 56 / 103 = 4.4 payload bytes a cycle, which
+is the fetch-bound rate. A call always costs a round trip.
 
 With no other traffic, and with ``m_axi_arready``, ``idx_ready`` and
 ``state_ready`` high:
@@ -269,19 +284,22 @@ The AXI4-Lite slave runs on ``cfg_clk``, which is ``clk`` divided by two
 outside the block with rising edges aligned. It takes one write and one read
 at a time. Write address and data may come in either order or together, and
 the response follows them. A read and a write may be in progress together;
-they touch no common state except ``ERROR``, where the order of a read and a
-clearing write at the same moment is free. Every response is OKAY. Reads of
-unused addresses give 0, and writes to them do nothing. ``s_axil_wstrb`` is
-ignored: every write writes the whole register.
+they touch no common state except ``ERROR``, which a read whose address is
+taken at the edge that completes a clearing write returns as it was before
+the clear (see the rules below). Every response is OKAY. Reads of
+unused addresses give 0, and writes to them do nothing. Address bits 1:0 are
+ignored. ``s_axil_wstrb`` is ignored too: every write writes the whole
+register.
 
 =======  ================  ====  ==============================================
 offset   register          type  fields
 =======  ================  ====  ==============================================
 0x000    ID                RO    0x544C4403 (revision 1.3), 0x544C4402 (1.1
                                  and 1.2), 0x544C4401 (1.0)
-0x004    CONTROL           WO    bit 0 CLEAR_SHADOW, bit 1 CLEAR_COUNTERS
-0x008    STATUS            RO    bit 0 sweep running, bit 1 busy,
-                                 bits 15:8 context in use
+0x004    CONTROL           WO    bit 0 CLEAR_SHADOW, bit 1 CLEAR_COUNTERS,
+                                 reads 0
+0x008    STATUS            RO    bit 0 sweep running, bit 1 busy (some
+                                 context in use), bits 15:8 context in use
 0x00C    ERROR             W1C   sticky error bits 8:0 (see Errors)
 0x010    IRQ_ENABLE        RW    bits 8:0, reset 0x0C0 (revision 1.3), reset 0
                                  (1.0 to 1.2)
@@ -299,20 +317,26 @@ offset   register          type  fields
 Writing 1 to a ``CONTROL`` bit issues that command once. ``CLEAR_COUNTERS``
 sets every counter to 0. The counters are 32 bits wide and wrap. They count
 in the ``clk`` domain, so several events in one ``cfg_clk`` cycle all count.
-An event in the same cycle as a clear of its counter or error bit is kept:
-the counter ends at 1, or the bit stays set.
 
 The exact cycles that a count holds follow from three rules, because every
 ``cfg_clk`` edge is also a ``clk`` edge. An event is counted at the ``clk``
-edge that ends its cycle. A read returns the count as it stood just before
+edge that ends its cycle, except that an index beat is counted in
+``INDICES`` at the ``clk`` edge after the one that takes it, and an
+unmatched beat in ``UNMATCHED_BEATS`` at the edge after its handshake. A
+tile's end is counted in ``TILES`` and ``ERROR_TILES``, and its ``ERROR``
+bit is set, at the ``clk`` edge after the decoder takes its end record or
+stops at its error, which is at least two edges before the tile's last beat
+is taken. A read returns the count as it stood just before
 the ``cfg_clk`` edge that takes the read address (``s_axil_arvalid`` and
 ``s_axil_arready`` high), so it holds the events counted at every earlier
 ``clk`` edge and not the one counted at that edge. A ``CLEAR_COUNTERS`` write
 that completes at a ``cfg_clk`` edge E acts at the next ``clk`` edge, E plus
-one ``clk`` period: the counter then holds only the event counted at that
-edge (0 or 1), and the events counted at E and before are gone. This next
-``clk`` cycle is the clear cycle of the rule above. A read whose address is
-taken at the ``cfg_clk`` edge after E returns that 0 or 1.
+one ``clk`` period: the counter then holds only the events counted at that
+edge, and the events counted at E and before are gone. A read whose
+address is taken at the ``cfg_clk`` edge after E returns that count. A write
+of ``ERROR`` that completes at E acts at that same edge, E plus one ``clk``
+period: it clears its bits there, and a bit that an error sets at that edge
+stays set.
 
 ``OUTPUT_STALLS`` counts one event at every ``clk`` edge at which
 ``idx_valid`` is high and ``idx_ready`` low, or ``state_valid`` is high and
@@ -347,13 +371,15 @@ buffers, decoder, shadow (the sweep runs again), counters and ``ERROR``. The
 ``cfg_clk`` registers (``IRQ_ENABLE``) keep their values. From the first edge
 that samples ``rst_n`` low, ``tile_cmd_ready``, ``m_axi_rready``,
 ``m_axi_arvalid``, ``idx_valid`` and ``state_valid`` are low, and they stay low
-until the domain leaves reset, two to four cycles after ``rst_n`` rises. The
-configuration port lowers its ready signals at the first ``cfg_clk`` edge that
-sees the reset, and the ``clk`` domain enters its reset only after that edge,
-so a command taken just before can't be lost. Its ready signals stay low
-until one ``cfg_clk`` cycle after the ``clk`` domain has left its reset. An
-``rst_n`` pulse of a single ``clk`` cycle is stretched, so ``cfg_clk`` always
-sees it.
+while the domain is in reset. The configuration port lowers its ready
+signals at the first ``cfg_clk`` edge that sees the reset, and the ``clk``
+domain enters its reset only after that edge, so a command taken just before
+can't be lost. ``tile_cmd_ready``, ``m_axi_rready`` and the configuration
+port's ready signals rise together. A tile command or R beat is first taken
+at the fourth ``clk`` edge after the first edge that samples ``rst_n`` high,
+or the fifth when that edge is also a ``cfg_clk`` edge, and a configuration
+transfer at the first ``cfg_clk`` edge from then on. An ``rst_n`` pulse of a
+single ``clk`` cycle is stretched, so ``cfg_clk`` always sees it.
 
 **cfg_rst_n alone** resets the configuration port and ``IRQ_ENABLE`` (to
 0x0C0 in revision 1.3, to 0 before), and lowers ``cfg_irq``. Decoding, the

@@ -69,9 +69,12 @@ signal                    function
 
 The AXI4-Lite ready signals are low while ``lite_hold`` or
 ``lite_hold_late`` is high, so they fall at the first ``cfg_clk`` edge that
-sees the reset, before ``reset`` rises, and rise one ``cfg_clk`` cycle after
-``reset`` falls. ``port_hold`` goes to ``tld_prefetch`` and ``tld_decoder``
-and ``tld_shadow``, which hold ``tile_cmd_ready``, ``m_axi_rready``,
+sees the reset, before ``reset`` rises, and rise one ``clk`` cycle after
+``reset`` falls. ``tile_cmd_ready`` and ``m_axi_rready`` rise at the same
+edge, since their registers in ``tld_prefetch`` (``command_ready`` and
+``read_ready``) reset to 0 and can load 1 first at the edge after ``reset``
+falls. ``port_hold`` goes to ``tld_prefetch`` and ``tld_decoder`` and
+``tld_shadow``, which hold ``tile_cmd_ready``, ``m_axi_rready``,
 ``m_axi_arvalid``, ``idx_valid`` and ``state_valid`` low while it is high, and
 count no transfer then.
 

@@ -206,9 +206,7 @@ should state them.
 A bank does one read and one write for a record that changes a register in
 it, so a run of such records in one bank is limited to one record every two
 cycles. Under the stall rule above, a run of three costs one extra cycle, and
-every further record costs one more. The Tile-list decoder interface (section
-Throughput and latency) gives one extra cycle for every third record, which
-holds for a run of three only.
+every further record costs one more.
 
 Results
 -------
