@@ -43,6 +43,10 @@ proc write_port_slacks {channel} {
     set name [get_full_name $port]
     set endpoints [get_fanout -from $port -endpoints_only -flat]
     if {[llength $endpoints] == 0} continue
+    # The fanout stops at a model's input pin, which is an endpoint of its
+    # setup arcs, so the outputs that its combinational arcs reach are
+    # asked for too.
+    set endpoints [concat $endpoints [all_outputs]]
     foreach {delay check} {max setup min hold} {
       set least [dict create]
       set low [dict create]
