@@ -1,11 +1,10 @@
 # Tile-list decoder: build, checks and sign-off
 #
 #   make ci        what CI runs on every landing
-#   make signoff   release 1.0, revision 1.1, the compact derivative, the
-#                  938 MHz grade, the clock-gated grade (revision 1.2), its
-#                  spare-cell layout and the metal-only change to it
-#                  (revision 1.3) from a clean checkout to GDS, then the
-#                  sign-off of all seven
+#   make signoff   release 1.0, the compact derivative, the 938 MHz grade,
+#                  the clock-gated grade (revision 1.2), its spare-cell
+#                  layout and revision 1.4's layout from a clean checkout
+#                  to GDS, then the sign-off of all six
 #   make model     the Murphi models (outside CI)
 
 .DEFAULT_GOAL := ci
@@ -43,18 +42,20 @@ include checks/metal_function.mk
 include flow/metal.mk
 include checks/metal_spare.mk
 include checks/gds_layers.mk
+include repair/repair.mk
+include flow/repair.mk
 
 .PHONY: ci ci-function ci-early ci-checks ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout \
-  ci-spare-layout ci-metal cases-check
+  ci-spare-layout ci-repair cases-check
 
 # CI: function, and the flows of release 1.0, the compact derivative, the
-# 938 MHz grade, revision 1.2 and its spare-cell layout through placement,
-# each with its equivalence proof, early sign-off and the project's own
-# checks, and revision 1.3's function and synthesis, side by side
+# 938 MHz grade, revision 1.2, its spare-cell layout and revision 1.4
+# through placement, each with its equivalence proof, early sign-off and
+# the project's own checks, side by side
 ci: tools-check
 	@start=$$(date +%s); \
 	$(MAKE) -O -j 7 ci-function ci-release-layout ci-compact-layout ci-fast-layout ci-gated-layout \
-	  ci-spare-layout ci-metal || exit 1; \
+	  ci-spare-layout ci-repair || exit 1; \
 	echo "ci: every step passed in $$(( $$(date +%s) - start )) s"
 
 ci-release-layout: place equiv ci-early ci-checks xcheck
@@ -63,15 +64,17 @@ ci-fast-layout: fast-place fast-equiv-placed fast-early fast-ci-checks
 ci-gated-layout: gated-place gated-equiv-placed gated-early gated-ci-checks gated-function
 ci-spare-layout: spare-place spare-equiv-placed spare-early spare-ci-checks
 
-# Revision 1.3: the locked bench, mutants and coverage through sign-off,
-# its cases, the port comparison with revision 1.2 and its fault, the
-# four-state run, then its synthesis and the proof of that netlist
-METAL_CI_CHECKS := lock,design,bench,mutants,coverage
-ci-metal: metal-design
+# Revision 1.4: bench, mutants and coverage through sign-off, its cases,
+# the new cases on revision 1.3, the four-state runs, then its flow through
+# placement with the proof, early sign-off and the placed-layout checks
+REPAIR_CI_CHECKS := lock,design,bench,mutants,coverage
+ci-repair: repair-function repair-place repair-equiv-placed repair-early repair-ci-checks
+
+.PHONY: repair-function
+repair-function: repair-design
 	@mkdir -p build/signoff
-	$(SIGNOFF) run $(METAL_CONFIG) --only $(METAL_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_metal
-	$(MAKE) metal-cases-check metal-port-compare metal-port-compare-fault metal-xcheck
-	$(MAKE) metal-equiv-synth
+	$(SIGNOFF) run $(REPAIR_CONFIG) --only $(REPAIR_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_repair
+	$(MAKE) repair-cases-check repair-cases-before repair-xcheck
 
 # Revision 1.2's function: the locked bench through sign-off, then the
 # gating assertions on both revisions, the port comparison with its fault
@@ -82,19 +85,11 @@ gated-function: gated-design
 	$(SIGNOFF) run $(GATED_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_gated
 	$(MAKE) gate-assertions port-compare port-compare-fault xcheck-workload-r11
 
-# Release 1.0 and revision 1.1 side by side
+# Release 1.0
 CI_CHECKS := lock,design,bench,mutants,coverage
-ci-function: eco-source
+ci-function:
 	@mkdir -p build/signoff
-	@start=$$(date +%s); \
-	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci \
-	  > build/signoff/ci.log 2>&1 & release=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco \
-	  > build/signoff/ci_eco.log 2>&1 & revision=$$!; \
-	wait $$release; release_status=$$?; wait $$revision; revision_status=$$?; \
-	cat build/signoff/ci.log build/signoff/ci_eco.log; \
-	echo "ci-function: both configurations in $$(( $$(date +%s) - start )) s"; \
-	test $$release_status -eq 0 && test $$revision_status -eq 0
+	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -141,8 +136,7 @@ SIGNOFF_STREAMS ?= 2
 # Longest first, from each configuration's build and sign-off minutes in
 # run 026 (the spare level's from run 025's first whole run): make starts
 # them in this order and the next one as a stream frees.
-SIGNOFF_RUNS := signoff-tld_spare signoff-tld_gated signoff-tld_fast signoff-tld_compact signoff-tld signoff-tld_eco \
-  signoff-tld_metal
+SIGNOFF_RUNS := signoff-tld_repair signoff-tld_spare signoff-tld_gated signoff-tld_fast signoff-tld_compact signoff-tld
 .PHONY: signoff signoff-sources $(SIGNOFF_RUNS) own-checks handoff-checks released-check
 signoff:
 	@start=$$(date +%s); \
@@ -151,7 +145,7 @@ signoff:
 	$(MAKE) released-check || exit 1; \
 	echo "signoff: $(words $(SIGNOFF_RUNS)) configurations in $$(( ($$(date +%s) - start) / 60 )) min"
 
-signoff-sources: tools-check eco-source fast-design gated-design metal-design
+signoff-sources: tools-check eco-source fast-design gated-design metal-design repair-design
 
 # One configuration: its build and checks, then its sign-off run, each timed
 # $(1): configuration name, $(2): build and check targets, $(3): sign-off configuration and flags
@@ -165,10 +159,6 @@ endef
 
 signoff-tld:
 	$(call signoff_stream,tld,final handoff own-checks,$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
-
-signoff-tld_eco:
-	$(call signoff_stream,tld_eco,eco-handoff eco-own-checks eco-equiv,$(ECO_CONFIG) -j $(SIGNOFF_JOBS) \
-	  $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS))
 
 signoff-tld_compact:
 	$(call signoff_stream,tld_compact,compact-handoff compact-own-checks compact-equiv compact-check-drop,\
@@ -187,17 +177,17 @@ signoff-tld_spare:
 	$(call signoff_stream,tld_spare,spare-handoff spare-own-checks spare-equiv spare-check-drop,\
 	  $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SPARE_SIGNOFF_FLAGS))
 
-# The metal-only change starts from release 4.1's final layout, which its
-# stage checks against the released hashes before it reads it.
-signoff-tld_metal:
-	$(call signoff_stream,tld_metal,metal-signoff-build,\
-	  $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(METAL_SIGNOFF_FLAGS))
+signoff-tld_repair:
+	$(call signoff_stream,tld_repair,\
+	  repair-handoff repair-own-checks repair-equiv repair-check-drop repair-function,\
+	  $(REPAIR_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(REPAIR_SIGNOFF_FLAGS))
 
-# Releases 1.0 to 4.1 still come out as released: their final DEFs and
-# netlists equal those of run 010 (1.0, 1.1), run 013 (2.0), run 017 (3.0)
-# run 022 (4.0) and run 027 (4.1).
-released-check: final eco-final compact-final fast-final gated-final spare-final
-	sha256sum -c runs/released.sha256
+# The layouts that make still builds come out as released: their final
+# DEFs and netlists equal those of run 010 (1.0), run 013 (2.0), run 017
+# (3.0), run 022 (4.0) and run 027 (4.1). Revision 1.1's ECO and release
+# 4.2's metal-only change are no longer built (README, section Status).
+released-check: final compact-final fast-final gated-final spare-final
+	grep -v ' build/eco/' runs/released.sha256 | sha256sum -c
 
 # The views are built by the flow, then checked against the layout.
 handoff:
