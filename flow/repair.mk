@@ -126,11 +126,11 @@ repair-check-scan-placed:
 	checks/scan_shift $(REPAIR_PLACED_NETLIST) --simulator "$(FOUR_STATE_SIM)" \
 	  --out $(REPAIR_FLOW)/scan_check --period-ns $(SCAN_PERIOD_NS) --seed $(SCAN_SEED) --spares 'spare_*'
 
-# Four-state runs of revision 1.4's bench on its RTL: the errors case, as for
-# the other revisions, the reset case with both resets alone, and the
-# configuration reset with transfers held through it
+# Four-state runs of revision 1.4's bench on its RTL: the three cases that
+# hold the new tests (errors, as for the other revisions, reset, with each
+# reset alone and transfers held through cfg_rst_n, and directed)
 REPAIR_XCHECK_BUILD := build/repair/xcheck
-REPAIR_XCHECK_CASES ?= errors reset config_reset
+REPAIR_XCHECK_CASES ?= errors reset directed
 REPAIR_PERIOD_NS ?= 1.066
 REPAIR_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(REPAIR_SRC)/tb/models/fakeram_256x64.sv $(REPAIR_SRC)/tb/models/fakeram7_256x34.sv

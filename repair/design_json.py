@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Writes revision 1.4's design file: revision 1.3's, with its paths moved to
-revision 1.4's copy and the new cases added to the bench's runs.
+revision 1.4's copy.
 
-    repair/design_json.py REVISION_1_3_DESIGN_JSON COPY OLD_FOLDER CASE...
+    repair/design_json.py REVISION_1_3_DESIGN_JSON COPY OLD_FOLDER
 """
 
 import json
@@ -10,13 +10,12 @@ import sys
 
 
 def main():
-    if len(sys.argv) < 5:
-        print("design_json: usage: repair/design_json.py DESIGN_JSON COPY OLD_FOLDER CASE...", file=sys.stderr)
+    if len(sys.argv) != 4:
+        print("design_json: usage: repair/design_json.py DESIGN_JSON COPY OLD_FOLDER", file=sys.stderr)
         return 2
     design = json.load(open(sys.argv[1]))
     copy = sys.argv[2].rstrip("/") + "/"
     old = sys.argv[3].rstrip("/") + "/"
-    cases = sys.argv[4:]
     unmoved = []
 
     def moved(path):
@@ -37,14 +36,6 @@ def main():
         print("design_json: paths outside %s: %s" % (old, unmoved), file=sys.stderr)
         return 1
 
-    # New cases follow the old ones, with the next seeds
-    runs = bench["plusargs"]
-    named = [run.split()[0] for run in runs]
-    for case in cases:
-        if "+case=%s" % case in named:
-            print("design_json: case %s is already run" % case, file=sys.stderr)
-            return 1
-        runs.append("+case=%s +seed=%d" % (case, len(runs) + 1))
     print(json.dumps(design, indent=2))
     return 0
 

@@ -8,7 +8,8 @@ REPAIR_DIR := $(PROJECT_DIR)/build/repair
 REPAIR_SRC := build/repair/src
 REPAIR_PATCHES := repair/rtl.patch repair/bench.patch
 REPAIR_DESIGN := $(REPAIR_DIR)/design.json
-REPAIR_CASES := dropped_read call_at_end config_reset
+# Cases that hold the new tests
+REPAIR_CASES := reset errors directed
 
 .PHONY: repair-source repair-design repair-cases-check
 
@@ -23,7 +24,7 @@ $(REPAIR_SRC)/rtl/tld.sv: $(METAL_DESIGN) $(METAL_SRC)/rtl/tld.sv $(REPAIR_PATCH
 repair-design: $(REPAIR_DESIGN)
 
 $(REPAIR_DESIGN): $(METAL_DESIGN) $(REPAIR_SRC)/rtl/tld.sv repair/design_json.py
-	python3 repair/design_json.py $(METAL_DESIGN) $(REPAIR_SRC) $(METAL_SRC) $(REPAIR_CASES) > $@.new
+	python3 repair/design_json.py $(METAL_DESIGN) $(REPAIR_SRC) $(METAL_SRC) > $@.new
 	mv $@.new $@
 
 # The patched cases are the patched generator's output.
@@ -32,9 +33,9 @@ repair-cases-check: $(REPAIR_DESIGN)
 	python3 $(REPAIR_SRC)/model/gen_cases.py --out $(REPAIR_DIR)/cases
 	diff -r $(REPAIR_SRC)/tests/cases $(REPAIR_DIR)/cases
 
-# Revision 1.4's bench on revision 1.3's RTL: each new case must fail there,
-# since it was written to find one of the three faults, and every other
-# case must pass.
+# Revision 1.4's bench on revision 1.3's RTL: each case that holds a new
+# test must fail there, since each test was written to find one of the
+# three faults, and every other case must pass.
 REPAIR_BEFORE_DIR := build/repair/before
 REPAIR_BEFORE_PERIOD_NS ?= 1.066
 REPAIR_BEFORE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))' 2>/dev/null)
