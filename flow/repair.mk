@@ -2,7 +2,8 @@
 #
 # Revision 1.4's source laid out afresh in its own build folder with
 # release 4.1's constraints, settings and spare groups, so that its
-# outline, pins and grid are release 4.1's.
+# outline, pins and grid are release 4.1's, and with the core's north-west
+# corner, which no spare group reaches, kept free (flow/settings/repair.tcl).
 
 REPAIR_FLOW := $(PROJECT_DIR)/build/repair/flow
 REPAIR_CONFIG := signoff/tld_repair.toml
@@ -16,8 +17,10 @@ REPAIR_FINAL_NETLIST := $(REPAIR_FLOW)/final/tld_final.v
 REPAIR_FINAL_GDS := $(REPAIR_FLOW)/final/tld_final.gds
 REPAIR_RTL = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("$(REPAIR_DESIGN)"))["files"]))' 2>/dev/null))
-REPAIR_VARS = BUILD_DIR=$(REPAIR_FLOW) RTL_FILES="$(REPAIR_RTL)" FLOW_SETTINGS=$(SPARE_SETTINGS) FUNC_SDC=$(FAST_SDC) \
-  SYNTH_EFFORT=high FLOW_SETTINGS_FILES="$(SPARE_SETTINGS_FILES)" FLOW_ROUTE_SETTINGS="$(SPARE_SETTINGS_FILES)"
+REPAIR_SETTINGS := $(PROJECT_DIR)/flow/settings/repair.tcl
+REPAIR_SETTINGS_FILES := $(REPAIR_SETTINGS) $(SPARE_SETTINGS_FILES)
+REPAIR_VARS = BUILD_DIR=$(REPAIR_FLOW) RTL_FILES="$(REPAIR_RTL)" FLOW_SETTINGS=$(REPAIR_SETTINGS) FUNC_SDC=$(FAST_SDC) \
+  SYNTH_EFFORT=high FLOW_SETTINGS_FILES="$(REPAIR_SETTINGS_FILES)" FLOW_ROUTE_SETTINGS="$(REPAIR_SETTINGS_FILES)"
 REPAIR_FLOW_MAKE = $(MAKE) -f $(PROJECT_DIR)/flow/flow.mk $(REPAIR_VARS)
 
 .PHONY: repair-synth repair-place repair-cts repair-final repair-handoff repair-pin-table repair-pin-table-check \

@@ -34,6 +34,7 @@ estimate_parasitics -global_routing
 # routes (constraints_on_routes), so that repair does not chase port paths
 # against a register far from the mean.
 set constraints_on_routes 0
+set placement_blockages {}
 source $settings_file
 if {$constraints_on_routes} {
   read_tree_constraints
@@ -43,6 +44,22 @@ set report [file join $stage_dir tld_global_timing.rpt]
 report_checks -path_delay max -corner SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $report
 write_summary [file join $stage_dir tld_global_summary.txt] SS {SS FF}
+
+# Placement blockages
+# A build's settings may keep every cell out of a small box, in um from the
+# core's lower left corner. The boxes are made only here, so that placement
+# and clock trees stay as they were and the legalisation below moves the
+# few cells in them. Settings without placement_blockages have none.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach blockage $placement_blockages {
+  lassign $blockage name box
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {[$core xMin] + round($x0 * $dbu)}] [expr {[$core yMin] + round($y0 * $dbu)}] \
+    [expr {[$core xMin] + round($x1 * $dbu)}] [expr {[$core yMin] + round($y1 * $dbu)}]
+  puts "route: blockage $name over $box"
+}
 
 # Repair on global routes
 # The routed estimates differ from the placement's, so setup and hold are
