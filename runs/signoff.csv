@@ -107,6 +107,24 @@ tld_metal,setup_slack_ns,0.012506
 tld_metal,synth_cells,48991
 tld_metal,timed_endpoints,55645
 tld_metal,wire_length_um,614130
+tld_repair,bench_branch_request_cycles,5
+tld_repair,bench_indices_per_cycle,3.41
+tld_repair,bench_line_bound_records_per_cycle,0.77
+tld_repair,bench_slow_indices_per_cycle,2.06
+tld_repair,bench_target_record_cycles,5
+tld_repair,bench_tile_switch_cycles,0
+tld_repair,cell_area_um2,8995.83
+tld_repair,core_area_um2,34226.6
+tld_repair,die_area_um2,35857.5
+tld_repair,excepted_endpoints,0
+tld_repair,exceptions,1
+tld_repair,hold_slack_ns,0.009377
+tld_repair,period_ns,1.066
+tld_repair,power_mw,70.4442
+tld_repair,setup_slack_ns,0.026437
+tld_repair,synth_cells,48176
+tld_repair,timed_endpoints,55650
+tld_repair,wire_length_um,631858
 tld_spare,bench_branch_request_cycles,5
 tld_spare,bench_indices_per_cycle,3.41
 tld_spare,bench_line_bound_records_per_cycle,0.77
