@@ -845,3 +845,73 @@ the configuration port's setup slack at SS in release 4.1 (+486.4 ps in the
 table above), but a chip timed with release 4.1's models must be timed
 again with these. The moves were read with ``checks/liberty_diff.py``; the
 chip-level slack with the 4.2 models was not computed here.
+
+Release 4.3, revision 1.4
+-------------------------
+
+Release 4.3 is revision 1.4 laid out afresh by release 4.1's flow and
+settings, with two small keep-outs in the core's north-west corner. Its
+ports, pins, outline, supply straps, port budgets, constraints and spare
+groups are release 4.1's, and so is its ``ID`` (0x544C4403, as revision
+1.3). Its views in ``build/repair/handoff`` replace those of releases 4.1
+and 4.2 as a whole. ``make repair-handoff`` builds them and runs the same
+checks as on release 4.1's views, against the pin table of release 4.3,
+whose pins equal release 4.1's. Figures in this section come from run 035
+unless a line says otherwise.
+
+What software and the chip see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three faults of revisions 1.0 to 1.3 are mended (interface specification,
+section Revisions), and software written for revision 1.3 runs unchanged.
+The configuration port's ready signals now fall with ``cfg_rst_n`` within
+the cycle, so the timing models have combinational arcs from ``cfg_rst_n``
+to ``s_axil_arready``, ``s_axil_awready`` and ``s_axil_wready``. At the
+grade's budgets that path has 2,132 - 2 x 939 - 35 = 219 ps, and the block
+leaves 101.8 ps of it at SS. The chip must therefore bring
+``cfg_rst_n`` within its 939 ps budget, like the other configuration
+inputs, and reset the AXI4-Lite master with it (see Resets).
+
+Spare cells
+~~~~~~~~~~~
+
+The 97 groups and 1,149 spare cells are release 4.1's, placed afresh at
+the same places, so the tables of release 4.1 hold, with every spare free:
+the four that release 4.2 took in g012 and g013 are spares again. The
+farthest logic cell is 16.73 um from a group.
+
+Timing, power and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  =====================  =====================
+figure                         release 4.1 (run 027)  release 4.3 (run 035)
+=============================  =====================  =====================
+setup at SS                    +12.5 ps               +26.4 ps
+hold at SS, FF                 +21.5, +8.8 ps         +33.2, +9.4 ps
+shift setup at SS              +4.61 ns               +1.85 ns
+power at TT on the workload    70.4 mW                70.4 mW
+drop VDD, VSS                  0.64%, 0.61%           0.64%, 0.64%
+port skew, clock skew          36.2, 49.2 ps          34.7, 48.4 ps
+cells synthesized, placed      49,228, 62,666         48,176, 61,425
+SLVT share                     10.8%                  12.9%
+=============================  =====================  =====================
+
+The worst setup path is still the read ID match (``m_axi_rid[3]`` to the
+read table's order registers). The shift mode's worst path is now
+``cfg_rst_n`` to the ready signals, timed against the shift budgets of
+4 ns each way at 10 ns.
+
+Arcs that moved
+~~~~~~~~~~~~~~~
+
+Every arc moved against release 4.1's models, since the block was
+synthesized and laid out again. At SS, in the hand-off check's timing of
+the block from the clock ports, the slack of ``cfg_rst_n`` fell from
+1,042.4 to 109.9 ps and that of the three ready signals from 486 to 592 ps
+to 110 to 118 ps, all through the new arcs, and their hold slack from 329
+to 440 ps to 68 to 73 ps. The other 1,270 port slacks that moved by more
+than 0.5 ps moved both ways, by up to 221 ps. A chip timed with the models
+of release 4.1 or 4.2 must be timed again with these. The moves were read
+from the hand-off timing check's block sessions of runs 035 and of release
+4.1's rebuild; the chip-level slack with the 4.3 models was not computed
+here.

@@ -294,15 +294,15 @@ register.
 =======  ================  ====  ==============================================
 offset   register          type  fields
 =======  ================  ====  ==============================================
-0x000    ID                RO    0x544C4403 (revision 1.3), 0x544C4402 (1.1
-                                 and 1.2), 0x544C4401 (1.0)
+0x000    ID                RO    0x544C4403 (revisions 1.3 and 1.4),
+                                 0x544C4402 (1.1 and 1.2), 0x544C4401 (1.0)
 0x004    CONTROL           WO    bit 0 CLEAR_SHADOW, bit 1 CLEAR_COUNTERS,
                                  reads 0
 0x008    STATUS            RO    bit 0 sweep running, bit 1 busy (some
                                  context in use), bits 15:8 context in use
 0x00C    ERROR             W1C   sticky error bits 8:0 (see Errors)
-0x010    IRQ_ENABLE        RW    bits 8:0, reset 0x0C0 (revision 1.3), reset 0
-                                 (1.0 to 1.2)
+0x010    IRQ_ENABLE        RW    bits 8:0, reset 0x0C0 (revisions 1.3 and
+                                 1.4), reset 0 (1.0 to 1.2)
 0x014    TILES             RO    tiles ended, errors included
 0x018    ERROR_TILES       RO    tiles ended with an error
 0x01C    INDICES           RO    indices taken on the index link
@@ -350,7 +350,7 @@ its reset, and since both valid signals are low while that domain is held
 ``IRQ_ENABLE``. It is a register output on ``cfg_clk``: it follows the two
 registers one ``cfg_clk`` edge later.
 
-Revision 1.3 enables two interrupts from reset. A parity error in a state
+From revision 1.3 on, two interrupts are enabled from reset. A parity error in a state
 register (``ERROR`` bit 6, ``PARITY``) and a read beat that matched no read
 (bit 7, ``UNMATCHED``) end no tile, so no ``idx_error`` beat reports them,
 and with every interrupt disabled they went unseen until software enabled
@@ -382,15 +382,18 @@ transfer at the first ``cfg_clk`` edge from then on. An ``rst_n`` pulse of a
 single ``clk`` cycle is stretched, so ``cfg_clk`` always sees it.
 
 **cfg_rst_n alone** resets the configuration port and ``IRQ_ENABLE`` (to
-0x0C0 in revision 1.3, to 0 before), and lowers ``cfg_irq``. Decoding, the
-counters and ``ERROR`` go on untouched.
-From the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low, the port's
-ready and valid signals are low, and a transfer at that edge is dropped. A
-command half taken when the reset arrives is dropped, and no command is
-issued by the reset itself.
+0x0C0 from revision 1.3 on, to 0 before), and lowers ``cfg_irq``. Decoding,
+the counters and ``ERROR`` go on untouched. The port's ready signals are low
+while ``cfg_rst_n`` is low and in the first ``cfg_clk`` cycle after it
+rises, so no transfer is taken at an edge that samples ``cfg_rst_n`` low.
+From the first such edge, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low,
+and a response that the port owed is dropped. A write half taken when the
+reset arrives is dropped, and no command is issued by the reset itself. A
+transfer offered during the reset waits and is taken at the second
+``cfg_clk`` edge that samples ``cfg_rst_n`` high.
 
-Because ``ERROR`` keeps its bits through a ``cfg_rst_n`` alone, revision 1.3
-raises ``cfg_irq`` again at the first ``cfg_clk`` edge that samples
+Because ``ERROR`` keeps its bits through a ``cfg_rst_n`` alone, revisions 1.3
+and 1.4 raise ``cfg_irq`` again at the first ``cfg_clk`` edge that samples
 ``cfg_rst_n`` high when ``ERROR`` bit 6 or 7 is set, since both bits are
 then enabled. With bits 6 and 7 of ``ERROR`` clear, ``cfg_irq`` stays low
 until an error sets one of them or a write enables another. Revisions 1.0 to
@@ -398,7 +401,7 @@ until an error sets one of them or a write enables another. Revisions 1.0 to
 
 **Both resets together**, as at power-up, clear ``ERROR`` and leave
 ``IRQ_ENABLE`` at its reset value, so ``cfg_irq`` is low when the resets end.
-In revision 1.3 it rises one ``cfg_clk`` edge after the first parity error
+From revision 1.3 on, it rises one ``cfg_clk`` edge after the first parity error
 or unmatched beat sets ``ERROR`` bit 6 or 7, with no write to
 ``IRQ_ENABLE`` needed.
 
@@ -455,9 +458,11 @@ held word is never used.
 Revisions
 ---------
 
-The ``ID`` register tells revisions apart where software sees a difference.
-Revision 1.2 keeps 1.1's ``ID``, because software sees none. Ports, pins,
-latencies in cycles and throughput are the same in all four.
+The ``ID`` register tells revisions apart where software must act
+differently. Revision 1.2 keeps 1.1's ``ID``, because software sees no
+difference, and revision 1.4 keeps 1.3's, because software written for 1.3
+runs unchanged on it. Ports, pins, latencies in cycles and throughput are
+the same in all five.
 
 ========  ==========  ========================================================
 revision  ``ID``      change
@@ -470,4 +475,11 @@ revision  ``ID``      change
 1.3       0x544C4403  ``IRQ_ENABLE`` resets to 0x0C0 (``PARITY`` and
                       ``UNMATCHED`` enabled), built as a metal-only change to
                       the 1.2 layout with spare cells
+1.4       0x544C4403  three faults mended: a line taken from the R register
+                      just after a dropped buffer read was merged with that
+                      read's data, a tile whose last chunk ends with a call
+                      hung after the return, and the configuration port took
+                      transfers at the first edge of ``cfg_rst_n``. Laid
+                      out afresh with the 1.2 spare-cell layout's outline,
+                      pins and settings
 ========  ==========  ========================================================

@@ -230,6 +230,13 @@ the R channel is not held up. The aligner also follows ``slot_clear`` and
 the decoder's stage 0. A call switches the aligner one edge after the call
 is taken, and the decoder takes nothing in that cycle.
 
+A read that a switch, call or return drops still reaches its pair's output
+in the next cycle, so the arrival takes a pair's line only while the read
+in flight is valid. A call saves, with its return point, whether the main
+chain has run out (its last tail is in and no byte is queued after the
+call). The return restores that flag, so a tile whose last chunk ends with
+a call ends with ``CHAIN_END`` after the segment.
+
 =======================  =====  ================================================
 port                     dir    meaning
 =======================  =====  ================================================
@@ -361,8 +368,12 @@ The AXI4-Lite slave and ``IRQ_ENABLE`` are on ``cfg_clk``. The counters,
 ``ERROR`` and the command edge detectors are on ``clk``, and are read over
 ordinary timed paths, since the two clocks are related. A write takes effect
 at the edge of the last of its AW and W handshakes, and the next write waits
-until B is taken. A flop of ``~cfg_rst_n`` closes the port, because a path
-from one configuration pin to another can't meet the 1,100 ps budgets.
+until B is taken. ``cfg_rst_n`` closes the port through the ready signals'
+own gates, so that no edge that resets the response registers also takes a
+transfer, and a flop of ``~cfg_rst_n`` keeps it closed for one more cycle.
+The path from the ``cfg_rst_n`` pin to the three ready pins has 2,500 - 2 x
+1,100 - 35 = 265 ps at 800 MHz and 2,132 - 2 x 939 - 35 = 219 ps at
+938 MHz, of which release 4.3 leaves 101.8 ps at SS (run 035).
 
 Clocks
 ------
@@ -1012,3 +1023,48 @@ response, each reset alone, the first access after each reset and
 ``cfg_irq`` after ``cfg_rst_n`` alone, and a port trace of every case is
 compared with revision 1.2's, which may differ only in the reads and the
 interrupt that the change predicts.
+
+Revision 1.4 (release 4.3)
+--------------------------
+
+Revision 1.4 mends three faults of revisions 1.0 to 1.3 (see the
+Aligner and Configuration sections above, and the interface's Revisions).
+The aligner's arrival select is gated by the read's valid flag, a call
+keeps the main chain's end for its return, and ``cfg_rst_n`` closes the
+configuration port at once. The repairs add two flip-flops and some gates
+in the aligner, beside the record-length loop, and gates in the
+configuration unit. Release 4.1's flow lays the block out in minutes and
+keeps everything that the chip sees except the timing models, so revision
+1.4 is laid out afresh rather than changed in metal. Outline, pins, straps,
+macro places, spare groups and every setting are release 4.1's, from the
+same settings files. One setting is added: the core's top two rows west of
+x = 15.6 um, and three rows at the west edge below them, are more than
+16.9 um from every spare group, so the route stage's legalisation keeps
+them free of cells (``flow/settings/repair.tcl``). The first layout had put
+one port buffer there, 17.14 um from its nearest group. The blockages are
+made only at that stage, because placement and the clock trees move as a
+whole when they are made earlier (run 035).
+
+=========================  ===================================================
+item                       choice
+=========================  ===================================================
+level                      ``tld_repair`` in ``signoff/tld_repair.toml``,
+                           with release 4.1's limits unchanged
+RTL, bench                 ``repair/rtl.patch`` and ``repair/bench.patch``,
+                           applied by make to a copy of revision 1.3's
+                           source in ``build/repair/src``
+flow                       release 4.1's scripts and settings, through
+                           ``flow/settings/repair.tcl``, in
+                           ``build/repair/flow``
+views                      ``build/repair/handoff``, with the pin table
+                           ``doc/integration_pins_repair.rst``
+=========================  ===================================================
+
+The sign-off command allows the bench twelve runs, so each fault's test is
+a second part of an existing case, run after a reset of both domains as
+from power-up: transfers held through ``cfg_rst_n`` in ``reset``, last
+chunks that end with a call in ``errors``, and a tile switch and a return
+swept over the R beat's arrival in ``directed``. ``make
+repair-cases-before`` runs revision 1.4's bench on revision 1.3's RTL,
+where these three cases must fail and every other case pass. The own checks, proofs and sign-off are release
+4.1's, on this level's build.
