@@ -908,9 +908,10 @@ Every arc moved against release 4.1's models, since the block was
 synthesized and laid out again. At SS, in the hand-off check's timing of
 the block from the clock ports, the slack of ``cfg_rst_n`` fell from
 1,042.4 to 109.9 ps and that of the three ready signals from 486 to 592 ps
-to 110 to 118 ps, all through the new arcs, and their hold slack from 329
-to 440 ps to 68 to 73 ps. The other 1,270 port slacks that moved by more
-than 0.5 ps moved both ways, by up to 221 ps. A chip timed with the models
+to 110 to 118 ps, all through the new arcs, and their hold slack from 390
+to 440 ps to 68 to 76 ps. The other 1,262 port slacks that moved by more
+than 0.5 ps moved both ways, by up to 259 ps (the setup of
+``state_addr[4]``). A chip timed with the models
 of release 4.1 or 4.2 must be timed again with these. The moves were read
 from the hand-off timing check's block sessions of runs 035 and of release
 4.1's rebuild; the chip-level slack with the 4.3 models was not computed
