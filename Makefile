@@ -184,9 +184,9 @@ signoff-tld_repair:
 
 # The layouts that make still builds come out as released: their final
 # DEFs and netlists equal those of run 010 (1.0), run 013 (2.0), run 017
-# (3.0), run 022 (4.0) and run 027 (4.1). Revision 1.1's ECO and release
+# (3.0), run 022 (4.0), run 027 (4.1) and run 036 (4.3). Revision 1.1's ECO and release
 # 4.2's metal-only change are no longer built (README, section Status).
-released-check: final compact-final fast-final gated-final spare-final
+released-check: final compact-final fast-final gated-final spare-final repair-final
 	grep -v ' build/eco/' runs/released.sha256 | sha256sum -c
 
 # The views are built by the flow, then checked against the layout.
