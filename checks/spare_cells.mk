@@ -20,8 +20,13 @@ spare_cells_check = $(SPARE_CELLS_DIR)/spare_cells.py --reference $(SPARE_CELLS_
 
 .PHONY: spare-check-placed spare-check-cts spare-check-final spare-check-fault
 
+# A level whose route stage makes placement blockages names its settings in
+# SPARE_CELLS_LATER_BLOCKAGES: the placed layout's cells in those boxes are
+# listed and left out of the reach, since that stage moves them. The final
+# check counts every cell.
 spare-check-placed:
-	$(call spare_cells_check,$(SPARE_CELLS_FLOW)/place/tld_placed.def,$(SPARE_CELLS_FLOW)/place/tld_placed.v)
+	$(call spare_cells_check,$(SPARE_CELLS_FLOW)/place/tld_placed.def,$(SPARE_CELLS_FLOW)/place/tld_placed.v) \
+	  $(if $(SPARE_CELLS_LATER_BLOCKAGES),--later-blockages $(SPARE_CELLS_LATER_BLOCKAGES))
 
 # The clock tree stage writes no netlist, so its DEF's nets are read alone.
 spare-check-cts:

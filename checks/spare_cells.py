@@ -88,6 +88,22 @@ def tcl_set(path, name):
     raise ParseError(f"{path}: the list {name} is not closed")
 
 
+def read_blockages(settings_path):
+    """Named boxes of placement_blockages, in um from the core's lower left corner."""
+    boxes = []
+    for entry in tcl_words(tcl_set(settings_path, "placement_blockages")):
+        words = tcl_words(entry)
+        if len(words) != 2 or len(tcl_words(words[1])) != 4:
+            raise ParseError(f"{settings_path}: placement_blockages entry {entry!r} is no name and box")
+        x0, y0, x1, y1 = (float(value) for value in tcl_words(words[1]))
+        if not (x0 < x1 and y0 < y1):
+            raise ParseError(f"{settings_path}: placement_blockages box {words[0]} is empty")
+        boxes.append((words[0], x0, y0, x1, y1))
+    if not boxes:
+        raise ParseError(f"{settings_path} sets placement_blockages to no box")
+    return boxes
+
+
 def read_plan(settings_path, groups_path):
     cells = tcl_words(tcl_set(settings_path, "spare_cells"))
     compositions = tcl_words(tcl_set(settings_path, "spare_compositions"))
@@ -759,6 +775,9 @@ def main():
     parser.add_argument("--macro-halo", type=float, default=1.08, help="um, for the pair channels")
     parser.add_argument("--reach-limit", type=float, default=16.0, help="um along the routing grid")
     parser.add_argument("--change", help="record of a metal-only change that takes spares")
+    parser.add_argument("--later-blockages", help="settings whose placement_blockages a later stage makes: the "
+                        "checked layout is from before it, so a cell whose box overlaps one is listed and left "
+                        "out of the reach, since that stage's legalisation moves it")
     args = parser.parse_args()
 
     failures = Failures()
@@ -767,7 +786,8 @@ def main():
         print(f"spare_cells: FAIL {message}")
         sys.exit(1)
 
-    for path in (args.reference, args.layout, args.netlist, args.settings, args.groups, args.change):
+    for path in (args.reference, args.layout, args.netlist, args.settings, args.groups, args.change,
+                 args.later_blockages):
         if path is not None and not os.path.isfile(path):
             stop(f"no file {path}")
     lef_paths = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef")))
@@ -781,6 +801,7 @@ def main():
         layout = read_def(args.layout)
         netlist = read_verilog(args.netlist) if args.netlist else None
         change = read_change(args.change) if args.change else None
+        later_blockages = read_blockages(args.later_blockages) if args.later_blockages else []
     except (ParseError, ValueError, IndexError) as error:
         stop(f"parse: {error}")
     for source, data in (("reference", reference), ("checked", layout)):
@@ -936,13 +957,28 @@ def main():
     if len(channels) == 0:
         print("reach: no pair channel found, so every cell counts as rows")
     reach = []
+    moved_later = []
     for name in cells:
         if name in expected:
             continue
         x, y, width, height = cell_box(layout["components"][name], macros, dbu)
+        # Boxes that only touch a cell's edge (within 1 nm) leave it in place.
+        inside = [label for label, x0, y0, x1, y1 in later_blockages
+                  if x < core[0] + x1 - 0.001 and x + width > core[0] + x0 + 0.001
+                  and y < core[1] + y1 - 0.001 and y + height > core[1] + y0 + 0.001]
+        if inside:
+            moved_later.append((name, inside[0], x - core[0], y - core[1]))
+            continue
         x, y = x + width / 2, y + height / 2
         best = min((abs(x - gx) + abs(y - gy), group) for group, gx, gy in group_centres)
         reach.append((best[0], name, best[1], x, y))
+    if later_blockages:
+        print()
+        print(f"blockages that a later stage makes ({args.later_blockages}): "
+              + ", ".join(f"{label} ({x0}, {y0})-({x1}, {y1})" for label, x0, y0, x1, y1 in later_blockages))
+        print(f"{len(moved_later)} cells overlap them and are left out of the reach, since that stage moves them:")
+        for name, label, x, y in sorted(moved_later, key=lambda entry: (entry[1], entry[0])):
+            print(f"  {label:20s} {name} at ({x:.2f}, {y:.2f}) um from the core's corner")
     if not reach:
         stop("no standard cell to measure the reach from")
     reach.sort()
@@ -1043,7 +1079,8 @@ def main():
     taken_text = (f"{len(taken)} taken and connected as the change record says, the other "
                   f"{len(spare_names) - len(taken)} " if change else "")
     print(f"spare_cells: PASS {len(spare_names)} spares in {len(groups)} groups as planned and as legalized, "
-          f"{taken_text}tied and open, flop clocks on ungated {args.clock_port} leaves, reach max {worst[0]:.2f} um")
+          f"{taken_text}tied and open, flop clocks on ungated {args.clock_port} leaves, reach max {worst[0]:.2f} um"
+          + (f" ({len(moved_later)} cells in later blockages left out)" if later_blockages else ""))
 
 
 if __name__ == "__main__":

@@ -70,7 +70,8 @@ repair-early: repair-place
 REPAIR_SPARE_VARS := SPARE_CELLS_FLOW=build/repair/flow SPARE_CELLS_FAULTS=build/repair/spare_faults
 REPAIR_CHECKS := repair-check-constraint-log repair-check-withdrawn repair-check-slvt repair-floorplan-check \
   repair-check-clock-tree repair-check-scan repair-xcheck repair-check-clock-gates repair-spare-check-final
-.PHONY: $(REPAIR_CHECKS) repair-check-scan-placed repair-spare-check-placed repair-spare-check-fault
+.PHONY: $(REPAIR_CHECKS) repair-check-scan-placed repair-spare-check-placed repair-spare-check-fault \
+  repair-spare-check-blockage-fault
 
 repair-ci-checks: repair-place
 	checks/constraint_log.sh $(REPAIR_FLOW)/synth/synth.log $(REPAIR_FLOW)/floorplan/floorplan.log \
@@ -80,7 +81,7 @@ repair-ci-checks: repair-place
 	$(MAKE) repair-floorplan-check REPAIR_CHECK_DEF=$(REPAIR_PLACED_DEF)
 	$(MAKE) check-clock-gates NETLISTS="$(REPAIR_SYNTH) $(REPAIR_PLACED_NETLIST)"
 	$(MAKE) repair-plan-check
-	$(MAKE) repair-spare-check-placed repair-spare-check-fault
+	$(MAKE) repair-spare-check-placed repair-spare-check-blockage-fault repair-spare-check-fault
 	$(MAKE) repair-check-scan-placed
 
 repair-own-checks: repair-final
@@ -109,8 +110,25 @@ repair-check-clock-gates:
 repair-check-clock-tree:
 	checks/clock_tree.py $(REPAIR_FLOW)/final/tld_final_summary.txt
 
+# The placed layout is from before the route stage's blockages.
 repair-spare-check-placed:
-	$(MAKE) spare-check-placed $(REPAIR_SPARE_VARS)
+	$(MAKE) spare-check-placed $(REPAIR_SPARE_VARS) SPARE_CELLS_LATER_BLOCKAGES=$(REPAIR_SETTINGS)
+
+# Its fault: with the box moved where it covers no cell beyond the reach,
+# the placed check must fail on the corner's cells.
+REPAIR_BLOCKAGE_FAULT := build/repair/spare_faults/blockage_elsewhere.tcl
+repair-spare-check-blockage-fault:
+	@mkdir -p $(dir $(REPAIR_BLOCKAGE_FAULT))
+	printf 'set placement_blockages {\n  {elsewhere {100.0 80.0 115.4 80.54}}\n}\n' > $(REPAIR_BLOCKAGE_FAULT)
+	@if $(MAKE) --no-print-directory spare-check-placed $(REPAIR_SPARE_VARS) \
+	    SPARE_CELLS_LATER_BLOCKAGES=$(REPAIR_BLOCKAGE_FAULT) > $(REPAIR_BLOCKAGE_FAULT:.tcl=.log) 2>&1; then \
+	  echo "repair-spare-check-blockage-fault: the placed check passed with the blockage moved"; exit 1; \
+	elif grep -q '^spare_cells: FAIL reach ' $(REPAIR_BLOCKAGE_FAULT:.tcl=.log); then \
+	  echo "repair-spare-check-blockage-fault: caught, $$(grep -m 1 '^spare_cells: FAIL reach ' $(REPAIR_BLOCKAGE_FAULT:.tcl=.log))"; \
+	else \
+	  echo "repair-spare-check-blockage-fault: the placed check failed, but not on the reach:"; \
+	  grep '^spare_cells: FAIL' $(REPAIR_BLOCKAGE_FAULT:.tcl=.log); exit 1; \
+	fi
 
 repair-spare-check-final:
 	$(MAKE) spare-check-final $(REPAIR_SPARE_VARS)
