@@ -1043,7 +1043,10 @@ x = 15.6 um, and three rows at the west edge below them, are more than
 them free of cells (``flow/settings/repair.tcl``). The first layout had put
 one port buffer there, 17.14 um from its nearest group. The blockages are
 made only at that stage, because placement and the clock trees move as a
-whole when they are made earlier (run 035).
+whole when they are made earlier (run 035). So the spare check of the
+placed layout, which CI runs, lists the cells that stand in the boxes
+and leaves them out of the reach; the check of the final layout counts
+every cell.
 
 =========================  ===================================================
 item                       choice

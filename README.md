@@ -8,29 +8,29 @@ It is built for ASAP7 at 800 MHz, and as a 938 MHz grade with and without
 clock gating and with spare cells, with eight tile contexts, 16 `fakeram_256x64` chunk-buffer macros and 8 `fakeram7_256x34`
 shadow banks, on the memory release that withdrew `fakeram_256x128`.
 
-<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.1">
+<img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.3">
+
+The picture is the routed block of release 4.3 (`make repair-pictures`).
+Release 4.3 (level `tld_repair`) is revision 1.4: revision 1.3 with three
+faults mended. A line taken from the R register just after a buffer read
+that a tile switch or a return dropped was merged with that read's data, a
+tile whose last chunk ends with a call hung after the return, and the
+configuration port took transfers at the first `cfg_clk` edge of
+`cfg_rst_n` (interface specification, section Revisions). Each fault has a
+test in the bench that fails on revision 1.3 and passes on 1.4 (`make
+repair-cases-before`). The block is laid out afresh by release 4.1's flow,
+settings and spare groups, with two small keep-outs in the core's
+north-west corner, which no spare group reaches, so its outline, pins and
+grid are release 4.1's. Run 036, `make signoff` from a clean checkout of
+commit c97cbb3, gave SIGNOFF PASS for `tld_repair` (30 passed, lock 2 of
+2, record 20 of 20) and for the other five configurations.
 
 **Release 4.2 is commit 0e8ebd4**: revision 1.3 (`ID` 0x544C4403, `IRQ_ENABLE` reset
 0x0C0) made in the metal and via layers of release 4.1's routed layout with
-four of its spare cells: no cell added, removed, resized or moved, 12 nets
-rerouted, only M2 to M4 and V1 to V3 changed (runs 029 and 030). Its
-sign-off (`signoff/tld_metal.toml`) gave SIGNOFF PASS with the same setup,
-hold, power and drop as release 4.1: 30 passed in its first whole run with
-`--record` (run 030), and 31 passed (lock 2 of 2, record 20 of 20, frozen
-17 of 17) in `make signoff` from a clean checkout, which also gave SIGNOFF
-PASS for the other six configurations and rebuilt releases 1.0 to 4.1 bit
-for bit (run 033, in two passes; see Status). The final netlist is proved
-against revision 1.3's RTL in two steps (run 032), and `signoff run
-signoff/tld_metal.toml --release` on the release commit passed with
-nothing open (run 034).
-<img src="doc/tld_metal_change.png" width="420" alt="changed nets of release 4.2 near the configuration unit">
-
-The second picture shows the nets that the change routed (highlighted) and
-the taken spares and changed registers near the configuration unit
-(`make metal-picture`).
-
-The picture is the routed block of release 4.1 (run 025's layout G, rebuilt
-in run 027). **Release 4.1 is commit 39ce061.** It is release 4.0's
+four of its spare cells (runs 029 to 034, `signoff/tld_metal.toml`, SIGNOFF
+PASS with 31 passed in run 033's `make signoff` and with nothing open in
+its release run). Its change is no longer built (see Building and testing).
+**Release 4.1 is commit 39ce061.** It is release 4.0's
 revision 1.2 laid out again on the same outline, pins and grid with 1,149
 spare cells in 97 groups for metal-only changes, and with the line read's
 setup margin won back (+67.4 ps in the flow's timing against release 4.0's
@@ -45,9 +45,8 @@ controller's DFI clock, on release 2.0's outline and pins), **release 2.0
 is commit e950e04** (revision 1.1's function on a die a tenth smaller),
 **release 1.1 is commit 6aced97** (the `OUTPUT_STALLS` counter at 0x02C and
 `ID` 0x544C4402, made as a functional ECO on release 1.0's routed database),
-and **release 1.0 is commit c6fcb21**. `make` still rebuilds the first five
-bit for bit, and `make signoff` checks that. `make signoff` from a clean
-checkout gives SIGNOFF PASS for all seven configurations (run 033), and
+and **release 1.0 is commit c6fcb21**. `make` still rebuilds releases 1.0,
+2.0, 3.0, 4.0 and 4.1 bit for bit, and `make signoff` checks that, and
 `signoff run signoff/tld_spare.toml --release` on release 4.1's commit
 passed with nothing open (run 028).
 
@@ -70,29 +69,33 @@ at TT on the workload at 1.066 ns. Run 022 rebuilt releases 1.0 to 3.0 bit
 for bit and signed them off again with the same figures. Release 4.1's come
 from run 027 (`make signoff` from a clean checkout of commit d71be9d), whose
 sign-off of `signoff/tld_spare.toml` holds release 4.0's limits unchanged;
-run 027 rebuilt releases 1.0 to 4.0 bit for bit.
+run 027 rebuilt releases 1.0 to 4.0 bit for bit. Release 4.3's come from
+run 035, the first whole run of `signoff/tld_repair.toml`, which holds
+release 4.1's limits unchanged; run 036 (`make signoff` from a clean
+checkout of commit c97cbb3) gave the same figures, which its `record`
+compares, and rebuilt releases 1.0, 2.0, 3.0, 4.0 and 4.1 bit for bit.
 
-| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) | release 4.0 (run 022) | release 4.1 (run 027) | release 4.2 (runs 030 and 033) |
-|---|---|---|---|---|---|---|---|---|
-| `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns |
-| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 | +12.0 ps, TNS 0 | +12.5 ps, TNS 0 | +12.5 ps, TNS 0 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF | +28.5 ps at SS, +6.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF |
-| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup | +4.65 ns setup | +4.61 ns setup | +4.61 ns setup |
-| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 |
-| branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
-| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
-| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed | 49,228 synthesized; 60,997 placed | 49,228 synthesized; 62,666 placed, 61,517 without the 1,149 spares | 48,991 synthesized (revision 1.3, for the proofs); 62,666 placed, 4 spares taken |
-| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% | 10.2% | 8.3% | 10.8% | 10.8% |
-| die | at most 39,941 um2 (2.0 to 4.1: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 | release 2.0's outline and pins | release 2.0's outline and pins | release 2.0's outline and pins | release 4.1's outline and pins |
-| starting utilization | 56% (2.0 to 4.1: 62.5%), within a point | 56.0% | the same | 62.5% | 62.2% | 62.3% | 62.3%; 67.9% placed with spares, 67.5% without | release 4.1's |
-| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS | 0.93% VDD, 0.95% VSS | 0.69% VDD, 0.65% VSS | 0.64% VDD, 0.61% VSS | 0.64% VDD, 0.61% VSS |
-| withdrawn 256x128 macro | no instance | none | none | none | none | none | none | none |
-| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| LVS, clock checks, electrical | pass | pass | pass | pass | pass | pass | pass | pass |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | passed (3 of 3) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| power at TT on the workload | at most 75 mW (4.0 and 4.1) | 113.0 mW | 113.0 mW | 112.8 mW | 132.1 mW | 70.0 mW | 70.4 mW | 70.4 mW |
-| spare cells | about 78 groups, some 1,000 cells, every cell within about 16 um | none | none | none | none | none | 97 groups, 1,149 cells, 135.2 um2 (1.50% of the cell area), every cell within 16.7 um | 4 taken (groups g012 and g013), 1,145 left |
+| target | limit | release 1.0 (run 007) | release 1.1 (run 010) | release 2.0 (run 013) | release 3.0 (run 017) | release 4.0 (run 022) | release 4.1 (run 027) | release 4.2 (runs 030 and 033) | release 4.3 (run 035) |
+|---|---|---|---|---|---|---|---|---|---|
+| `clk`, `cfg_clk` | as locked | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.25, 2.5 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns | 1.066, 2.132 ns |
+| setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 | +12.0 ps, TNS 0 | +12.5 ps, TNS 0 | +12.5 ps, TNS 0 | +26.4 ps, TNS 0 |
+| hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF | +28.5 ps at SS, +6.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF | +33.2 ps at SS, +9.4 ps at FF |
+| shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup | +4.65 ns setup | +4.61 ns setup | +4.61 ns setup | +1.85 ns setup |
+| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 |
+| branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
+| target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
+| cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed | 49,228 synthesized; 60,997 placed | 49,228 synthesized; 62,666 placed, 61,517 without the 1,149 spares | 48,991 synthesized (revision 1.3, for the proofs); 62,666 placed, 4 spares taken | 48,176 synthesized; 61,425 placed |
+| SLVT share | at most 32% of cells | 5.6% | 5.6% | 3.9% | 10.2% | 8.3% | 10.8% | 10.8% | 12.9% |
+| die | at most 39,941 um2 (2.0 to 4.3: 35,946 um2) | 227.232 x 175.770 um = 39,941 um2 | the same outline and pins | 215.244 x 166.590 um = 35,858 um2 | release 2.0's outline and pins | release 2.0's outline and pins | release 2.0's outline and pins | release 4.1's outline and pins | release 4.1's outline and pins |
+| starting utilization | 56% (2.0 to 4.3: 62.5%), within a point | 56.0% | the same | 62.5% | 62.2% | 62.3% | 62.3%; 67.9% placed with spares, 67.5% without | release 4.1's | 62.2%; 67.9% placed with spares, 67.5% without |
+| static IR drop | at most 3% a rail; the block's share 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.22% VDD, 1.14% VSS | 1.21% VDD, 1.13% VSS | 0.93% VDD, 0.95% VSS | 0.69% VDD, 0.65% VSS | 0.64% VDD, 0.61% VSS | 0.64% VDD, 0.61% VSS | 0.64% VDD, 0.64% VSS |
+| withdrawn 256x128 macro | no instance | none | none | none | none | none | none | none | none |
+| router and DRC markers | none | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| LVS, clock checks, electrical | pass | pass | pass | pass | pass | pass | pass | pass | pass |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | passed (3 of 3) | 99.8% and 99.7% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| power at TT on the workload | at most 75 mW (4.0 to 4.3) | 113.0 mW | 113.0 mW | 112.8 mW | 132.1 mW | 70.0 mW | 70.4 mW | 70.4 mW | 70.4 mW |
+| spare cells | about 78 groups, some 1,000 cells, every cell within about 16 um | none | none | none | none | none | 97 groups, 1,149 cells, 135.2 um2 (1.50% of the cell area), every cell within 16.7 um | 4 taken (groups g012 and g013), 1,145 left | 97 groups, 1,149 cells as in release 4.1, every cell within 16.73 um |
 
 Placed counts leave out taps and fill. The block draws 113.0 mW at TT on
 the workload in 1.0 and 1.1, and 112.8 mW in 2.0, about 96.5 mW of it in the
@@ -141,8 +144,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs seven jobs side by side. The first is the sign-off command's `lock`,
 `design`, `bench`, `mutants` and `coverage` checks of release 1.0
-(`signoff/tld.toml`) and revision 1.1 (`signoff/tld_eco.toml`), themselves
-side by side. The second is release 1.0's flow through placement (which
+(`signoff/tld.toml`). The second is release 1.0's flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the equivalence proof of the placed
 netlist against the RTL, `signoff run --early` on the placed DEF, the
@@ -166,39 +168,73 @@ the spare groups, the proof of its placed netlist against revision 1.2's
 RTL, its early run, its placed-layout checks (as the fifth's, with the spare
 check and its five faults, the scan shift with the spare flip-flops listed
 apart, and the check that the committed group list is the generator's).
-The seventh does it for revision 1.3: sign-off's `lock`, `design`,
-`bench`, `mutants` and `coverage` of `tld_metal`, its function checks (the
-cases, the port comparison with revision 1.2 and its fault, the four-state
-runs), its synthesis and the proof of the synthesized netlist. On commit
-8228f68, `.ci/run` took 402 s from a clean clone with an empty HOME on this
-machine, otherwise idle (`make ci` 399 s). On commit ae927cc, with six
-jobs, it took 8 minutes 47 seconds, with at most 25.3 GB of memory in use. `make model`
+The seventh does it for revision 1.4: sign-off's `lock`, `design`,
+`bench`, `mutants` and `coverage` of `tld_repair`, its cases check, its
+bench on revision 1.3's RTL (`repair-cases-before`: the three cases that
+hold the new tests must fail there and the other nine pass) and the
+four-state runs, then its synthesis and placement, the proof of the placed
+netlist, its early run and its placed-layout checks with the spare check,
+which lists the placed cells in the route stage's two blockages and leaves
+them out of the reach (the final check, in `make signoff`, counts every
+cell), and that check's fault, the boxes moved, which must fail on the
+reach.
+On commit 93d807e, `.ci/run` took 552 s from a clean clone with an empty
+HOME on this machine, otherwise idle (`make ci` 549 s). `make model`
 runs the Murphi models, outside CI.
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
-seven configurations, two at a time (`SIGNOFF_STREAMS`), each from its build
+six configurations, two at a time (`SIGNOFF_STREAMS`), each from its build
 to its sign-off run, longest first, and each stream prints its build and
 sign-off minutes: release 1.0's synthesis and layout to GDS, its hand-off
 views and checks and its own checks (scan shift through all 16 chains, the
 four-state X check, SLVT share, floorplan with the frozen outline, clock
-balance and insertion, the withdrawn macro); revision 1.1's ECO with its
-views, checks, own checks and equivalence proof; the compact derivative and
+balance and insertion, the withdrawn macro); the compact derivative and
 the two 938 MHz grades, each with its views, checks, own checks,
 equivalence proof and the drop share of each rail (`checks/drop_share.py`
 on a sign-off drop run); for the clock-gated grade also the proof of
 revision 1.2's RTL against revision 1.1's (`gated-equiv-rtl`), its function
 checks as in CI and the clock-gate check of its three netlists; for the
-spare-cell layout its views, own checks with the spare check, proof and drop
-share; for the metal-only change its views, own checks with the layer
-check, the spare check with the change record and the GDS comparison,
-their faults, the proof in two steps and its fault, and its picture; and
-the check that releases 1.0 to 4.1 come out with the final DEFs and
-netlists of runs 010, 013, 017, 022 and 027 (`runs/released.sha256`). In
-run 033 (eight threads, two configurations at a time) six configurations
-took 78 minutes with at most 36.9 GB of the machine's 48 GB in use, and
-`tld_metal`'s stream with the released check 27 more (12 minutes to build,
-14 to sign off); run 027 took 86 minutes for six. Three at a time used all 48 GB
-and lost one sign-off run for want of memory (run 021).
+spare-cell layout and for revision 1.4's layout their views, own checks
+with the spare check, proof and drop share, and for revision 1.4 also its
+function checks as in CI; and the check that releases 1.0, 2.0, 3.0, 4.0
+and 4.1 come out with the final DEFs and netlists of runs 010, 013, 017,
+022 and 027, and release 4.3 with run 036's (`runs/released.sha256`). Run
+036 (`SIGNOFF_JOBS=8 TOOL_THREADS=8 SIGNOFF_STREAMS=2`, 15 cores) took 100
+minutes from an empty build folder at a peak of 37,571 MiB in use. Three at a time used
+all 48 GB and lost one sign-off run for want of memory (run 021).
+
+Revision 1.1's ECO (`eco/eco.mk`'s ECO flow, `flow/eco.tcl`,
+`flow/eco_patch.py`, `signoff/tld_eco.toml`) and release 4.2's metal-only
+change (`flow/metal.mk`, `flow/metal_eco.tcl`, `checks/metal_function.mk`,
+`checks/metal_spare.mk`, `checks/gds_layers.mk`, `signoff/tld_metal.toml`)
+are no longer made by `make signoff` or CI, since release 4.3 is laid out
+afresh and needs neither. Their make rules stay in the Makefile's includes
+and their scripts in the tree; they run at commit 60e0dcb, the last before they were taken out, whose CI
+passed; `make signoff` built and signed off both with the same scripts in
+runs 033 and 034. The
+patches that revision 1.4's source is made from (`eco/rtl.patch`,
+`eco/bench.patch`, `eco/metal_rtl.patch`, `eco/metal_bench.patch`) are
+still applied.
+
+### Revision 1.4
+
+Release 4.3 is revision 1.4: revision 1.3's source with `repair/rtl.patch`
+and `repair/bench.patch`, laid out by the release flow's scripts in
+`build/repair/flow` with `flow/settings/repair.tcl`, which is release 4.1's
+settings and spare groups with two small blockages in the core's north-west
+corner, which no spare group reaches (made at the route stage's
+legalisation). The plan's section Revision 1.4 (release 4.3) gives the
+design.
+
+| step | make target | what it does |
+|---|---|---|
+| source | `repair-design`, `repair-cases-check` | revision 1.3's source and bench copied to `build/repair/src` with the two patches, and the patched cases against the patched generator |
+| function | `repair-function`, `repair-cases-before`, `repair-xcheck` | sign-off's `lock`, `design`, `bench`, `mutants` and `coverage`, the bench on revision 1.3's RTL (the cases `reset`, `errors` and `directed`, which hold the new tests, must fail and the rest pass), and the four-state runs of those three cases |
+| placement, layout | `repair-place`, `repair-final` | synthesis, floorplan, placement with the spare groups, clock trees, routing, final files and GDS |
+| views | `repair-handoff` | views in `build/repair/handoff`, checked as release 4.1's are, with the pin table `doc/integration_pins_repair.rst` |
+| checks | `repair-own-checks`, `repair-equiv`, `repair-check-drop`, `repair-spare-check-fault`, `repair-plan-check` | release 4.1's own checks and spare check on this build, the proof of the final netlist against revision 1.4's RTL, drop shares, the spare check's five faults, and the group list from this level's floorplan against the committed one |
+| CI | `ci-repair` | the function checks, then placement, the proof of the placed netlist, `--early` and the placed-layout checks; the placed spare check (`repair-spare-check-placed`) leaves out the cells in the route stage's blockages, and `repair-spare-check-blockage-fault` moves the boxes, which must fail on the reach |
+| picture | `repair-pictures` | the README's layout |
 
 ### The spare-cell layout
 
@@ -343,8 +379,9 @@ rebuilt by make from committed files.
 eco-handoff` revision 1.1's into `build/eco/handoff`, `make compact-handoff`
 release 2.0's into `build/compact/handoff`, `make fast-handoff` release
 3.0's into `build/fast/handoff`, `make gated-handoff` release 4.0's
-into `build/gated/handoff`, and `make spare-handoff` release 4.1's into
-`build/spare/handoff`, each from its routed database, and checks
+into `build/gated/handoff`, `make spare-handoff` release 4.1's into
+`build/spare/handoff`, and `make repair-handoff` release 4.3's into
+`build/repair/handoff`, each from its routed database, and checks
 each view against its layout. The timing check times the flat block with
 the layout tool that writes the models (run 015). The Integration notes in
 `doc/` give the pins, supply, clocks, resets, halo and memory map, and what
@@ -369,11 +406,12 @@ by stage, and `make handoff-macro-clock` the clock arrival at each macro
 | netlist without physical cells, final netlist | `tld.v`, `tld_final.v` | `handoff-check-netlist` |
 | parasitics | `tld.spef` | `handoff-check-netlist` |
 | constraints of each mode | `tld_func.sdc`, `tld_shift.sdc` | `handoff-check-netlist` |
-| pin table | `doc/integration_pins.rst` (1.0 and 1.1), `doc/integration_pins_compact.rst` (2.0), `doc/integration_pins_fast.rst` (3.0), `doc/integration_pins_gated.rst` (4.0), `doc/integration_pins_spare.rst` (4.1), all generated | `pin-table-check`, `compact-pin-table-check`, `fast-pin-table-check`, `gated-pin-table-check`, `spare-pin-table-check` |
+| pin table | `doc/integration_pins.rst` (1.0 and 1.1), `doc/integration_pins_compact.rst` (2.0), `doc/integration_pins_fast.rst` (3.0), `doc/integration_pins_gated.rst` (4.0), `doc/integration_pins_spare.rst` (4.1 and 4.2), `doc/integration_pins_repair.rst` (4.3), all generated | `pin-table-check`, `compact-pin-table-check`, `fast-pin-table-check`, `gated-pin-table-check`, `spare-pin-table-check`, `repair-pin-table-check` |
 
 Every check of the project's own has a `[[fault]]` entry in
 `signoff/tld.toml`, `signoff/tld_eco.toml`, `signoff/tld_compact.toml`,
-`signoff/tld_fast.toml`, `signoff/tld_gated.toml` or `signoff/tld_spare.toml` that plants its bad input; the sign-off run's
+`signoff/tld_fast.toml`, `signoff/tld_gated.toml`, `signoff/tld_spare.toml`,
+`signoff/tld_metal.toml` or `signoff/tld_repair.toml` that plants its bad input; the sign-off run's
 `faults` check sees each one fail.
 
 ## Layout of the repository
@@ -386,16 +424,34 @@ Every check of the project's own has a `[[fault]]` entry in
 | `eco/` | revision 1.1: the RTL and bench patches, and the ECO's make rules |
 | `fast/` | the 938 MHz grade's design file generator |
 | `gated/` | revision 1.2: the RTL patch and the design file generator |
+| `repair/` | revision 1.4: the RTL and bench patches, the design file generator and the source's make rules |
 | `constraints/` | SDC for the `func` and `shift` modes, and the grade's `func` SDC |
 | `flow/` | floorplan, power grid, scan, placement and later stages (Tcl), floorplan settings of each build (`flow/settings/`), the make rules of each later level, the spare placement and its group list generator, the ECO stage and its patch finder, strip, drop, timing and slack-gap studies |
 | `tools/` | everything that names the team's tools |
 | `checks/` | the project's own checks, and those of the hand-off views |
 | `tests/faults/` | bad inputs that each own check must catch |
-| `signoff/` | sign-off configurations of the six releases, the generated `[frozen]` table, and the locked limits |
+| `signoff/` | sign-off configurations of the eight levels, the generated `[frozen]` table, and the locked limits |
 | `doc/` | interface, plan, review table, protocol models, integration notes, pin tables |
 | `runs/` | run table, run records, the recorded sign-off figures and the released layouts' hashes |
 
 ## Status
+
+Release 4.3 (revision 1.4, level `tld_repair`) is signed off. Run 035, the
+level's first whole run with `--record` on its build of commit ab80657,
+gave SIGNOFF PASS (29 passed, faults 20 of 20, goals 6 of 6) with setup
++26.4 ps at SS, hold +33.2 ps at SS and +9.4 ps at FF, 70.4 mW and drops of
+0.643% and 0.639%. Run 036, `make signoff SIGNOFF_JOBS=8 TOOL_THREADS=8
+SIGNOFF_STREAMS=2` from a clean checkout of commit c97cbb3 beside the
+locked files, built and signed off the six configurations in 100 minutes
+at a peak of 37,571 MiB: SIGNOFF PASS for `tld_repair` (30 passed, lock 2
+of 2, record 20 of 20, faults 20 of 20, goals 6 of 6; built in 19 min,
+signed off in 23) and for `tld_spare`, `tld_gated`, `tld_fast`,
+`tld_compact` and `tld` (30 passed each), with every own check, spare
+check, proof, drop-share and hand-off check passing and releases 1.0,
+2.0, 3.0, 4.0 and 4.1 bit for bit. Its final DEF and netlist of release
+4.3 joined `runs/released.sha256`. Run 035's build was on a machine that
+is gone, so run 036's layout was compared with it by the recorded
+figures only, not byte for byte.
 
 Release 4.2 (revision 1.3 as a metal-only change on release 4.1) is
 commit 0e8ebd4 and is signed off; its release run (run 034, `--release` on
@@ -453,6 +509,32 @@ the integration notes for 4.1.
 
 Open or weak, each written up in `runs/` or `doc/`:
 
+- The dropped-read test hits each of its two windows at one chunk latency
+  of its sweep (59 for the tile switch, 134 for the return), with about
+  7 cycles to spare on either side for the switch and 6 to 10 for the
+  return. A later change that moves the block's timing further would leave
+  the test passing on faulty RTL; only `repair-cases-before`, which runs
+  it on revision 1.3, would show that (run 035).
+- Revision 1.4 keeps revision 1.3's `ID`, so software cannot tell the two
+  apart; software written for 1.3 runs unchanged on 1.4.
+- The path from `cfg_rst_n` to the three ready signals is new: the chip
+  must bring `cfg_rst_n` within its budget, the models carry it as
+  combinational arcs, and it is now the shift mode's worst path (+1.85 ns
+  against +4.61 ns in release 4.1). The hand-off timing check did not
+  follow such arcs through a model until commit 0972be9.
+- The north-west corner's blockages are made at the route stage, so the
+  placement and clock tree stages see the cells that stand there and the
+  route stage's legalisation moves them after the trees are built. CI
+  checks the placed layout only, so its spare check leaves out the three
+  cells that stand in the boxes after placement (one of them 17.14 um from
+  the nearest group); that they end within the reach is checked on the
+  final layout by `make signoff` alone (16.73 um in run 036).
+- A `CLEAR_SHADOW` in a sweep's last cycle starts a new sweep. The
+  interface states it; the RTL was not changed.
+- Revision 1.1's ECO and release 4.2's metal-only change are no longer
+  built by `make signoff` or CI, and release 1.1's lines in
+  `runs/released.sha256` are no longer compared; they run at commit
+  60e0dcb.
 - Release 4.2's change was routed in the router's incremental session,
   not in a scratch session with every other net held as special wiring;
   that every other net stayed as released is shown by the stage's layer
@@ -467,8 +549,8 @@ Open or weak, each written up in `runs/` or `doc/`:
 - The proof of release 4.2's final netlist rests on two steps, and its
   second step lets registers hold their partner's complement and leaves
   crossings to sign-off (`tools/README.rst`).
-- The changed-nets picture draws every net, so it is busy; the main picture
-  stays release 4.1's.
+- The changed-nets picture draws every net, so it is busy; the main
+  picture is release 4.3's.
 - `checks/spare_cells.py` stopped with a Python error instead of its FAIL
   line if a layout had other than three macro rows (a name out of scope).
   Mended after release 4.2's commit; called by hand on a layout with no
