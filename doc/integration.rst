@@ -856,7 +856,9 @@ groups are release 4.1's, and so is its ``ID`` (0x544C4403, as revision
 1.3). Its views in ``build/repair/handoff`` replace those of releases 4.1
 and 4.2 as a whole. ``make repair-handoff`` builds them and runs the same
 checks as on release 4.1's views, against the pin table of release 4.3,
-whose pins equal release 4.1's. Figures in this section come from run 035
+whose pins equal release 4.1's. Release 4.3 is commit c4f9f61: ``make
+signoff`` from a clean checkout signed it off with the five other
+configurations (run 036), and its release run passed (run 037). Figures in this section come from run 035
 unless a line says otherwise; run 036 built the level again from a clean
 checkout and signed it off with the same figures (its ``record`` compares
 them), and the views handed off are that build's.

@@ -11,7 +11,7 @@ shadow banks, on the memory release that withdrew `fakeram_256x128`.
 <img src="doc/tld_layout.png" width="420" alt="routed layout of tld, release 4.3">
 
 The picture is the routed block of release 4.3 (`make repair-pictures`).
-Release 4.3 (level `tld_repair`) is revision 1.4: revision 1.3 with three
+**Release 4.3 is commit c4f9f61** (level `tld_repair`): revision 1.4, revision 1.3 with three
 faults mended. A line taken from the R register just after a buffer read
 that a tile switch or a return dropped was merged with that read's data, a
 tile whose last chunk ends with a call hung after the return, and the
@@ -23,7 +23,9 @@ settings and spare groups, with two small keep-outs in the core's
 north-west corner, which no spare group reaches, so its outline, pins and
 grid are release 4.1's. Run 036, `make signoff` from a clean checkout of
 commit c97cbb3, gave SIGNOFF PASS for `tld_repair` (30 passed, lock 2 of
-2, record 20 of 20) and for the other five configurations.
+2, record 20 of 20) and for the other five configurations, and `signoff
+run signoff/tld_repair.toml --release` on the release commit passed with
+nothing open (run 037).
 
 **Release 4.2 is commit 0e8ebd4**: revision 1.3 (`ID` 0x544C4403, `IRQ_ENABLE` reset
 0x0C0) made in the metal and via layers of release 4.1's routed layout with
@@ -46,7 +48,8 @@ is commit e950e04** (revision 1.1's function on a die a tenth smaller),
 **release 1.1 is commit 6aced97** (the `OUTPUT_STALLS` counter at 0x02C and
 `ID` 0x544C4402, made as a functional ECO on release 1.0's routed database),
 and **release 1.0 is commit c6fcb21**. `make` still rebuilds releases 1.0,
-2.0, 3.0, 4.0 and 4.1 bit for bit, and `make signoff` checks that, and
+2.0, 3.0, 4.0, 4.1 and 4.3 bit for bit (4.3 against run 036's build), and
+`make signoff` checks that, and
 `signoff run signoff/tld_spare.toml --release` on release 4.1's commit
 passed with nothing open (run 028).
 
@@ -436,7 +439,11 @@ Every check of the project's own has a `[[fault]]` entry in
 
 ## Status
 
-Release 4.3 (revision 1.4, level `tld_repair`) is signed off. Run 035, the
+Release 4.3 (revision 1.4, level `tld_repair`) is commit c4f9f61 and is
+signed off; its release run (run 037, `--release` on run 036's build)
+passed with nothing open (30 passed, lock 2 of 2, record 20 of 20, faults
+20 of 20, goals 6 of 6). The commits after c4f9f61 change records and
+documents only. Run 035, the
 level's first whole run with `--record` on its build of commit ab80657,
 gave SIGNOFF PASS (29 passed, faults 20 of 20, goals 6 of 6) with setup
 +26.4 ps at SS, hold +33.2 ps at SS and +9.4 ps at FF, 70.4 mW and drops of
