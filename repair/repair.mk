@@ -70,3 +70,28 @@ repair-cases-before: $(REPAIR_BEFORE_DIR)/Vtld_tb
 	done < $(REPAIR_BEFORE_DIR)/plusargs.txt; \
 	test $$runs -gt 0 && test $$wrong -eq 0 || { echo "repair-cases-before: FAIL, $$wrong of $$runs cases"; exit 1; }; \
 	echo "repair-cases-before: $$runs cases as they must be on revision 1.3"
+
+# Other draws of the sustained workload (run 038): the workload case made
+# with other seeds of its generator, each run on revision 1.4's bench. A
+# measurement, not a test: the table is in $(REPAIR_DRAWS_DIR)/draws.txt.
+REPAIR_DRAWS_DIR := build/repair/draws
+REPAIR_DRAWS_SEEDS ?= $(shell seq 1001 1064)
+REPAIR_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REPAIR_DESIGN)"))["files"]))' 2>/dev/null)
+.PHONY: repair-workload-draws
+
+$(REPAIR_DRAWS_DIR)/Vtld_tb: $(REPAIR_DESIGN)
+	@mkdir -p $(REPAIR_DRAWS_DIR)
+	verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module tld_tb -I$(REPAIR_SRC)/rtl '+define+TLD_CASES="cases/"' \
+	  --Mdir $(REPAIR_DRAWS_DIR)/obj -o $(abspath $@) \
+	  $(REPAIR_SRC)/tb/models/fakeram_256x64.sv $(REPAIR_SRC)/tb/models/fakeram7_256x34.sv \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(REPAIR_RTL) $(REPAIR_SRC)/tb/tld_tb_memory.sv $(REPAIR_SRC)/tb/tld_tb.sv \
+	  > $(REPAIR_DRAWS_DIR)/build.log 2>&1 || { tail -30 $(REPAIR_DRAWS_DIR)/build.log; exit 1; }
+
+repair-workload-draws: $(REPAIR_DRAWS_DIR)/Vtld_tb model/workload_draws.py
+	@rm -rf $(REPAIR_DRAWS_DIR)/cases
+	python3 model/workload_draws.py $(REPAIR_SRC)/model $(REPAIR_DRAWS_DIR)/Vtld_tb \
+	  $(REPAIR_DRAWS_DIR)/cases 11 $(REPAIR_DRAWS_SEEDS) > $(REPAIR_DRAWS_DIR)/draws.txt.new
+	mv $(REPAIR_DRAWS_DIR)/draws.txt.new $(REPAIR_DRAWS_DIR)/draws.txt
+	@cat $(REPAIR_DRAWS_DIR)/draws.txt
