@@ -246,16 +246,24 @@ and a changed register needs both. In a run of successive state records that
 change registers of one bank (addresses equal modulo 8), the first two go at
 full rate, and each record from the third on costs one extra cycle.
 
-The sustained workload (the testbench's ``workload`` case) gives at least
-3.2 indices a cycle. It has 36 tiles, the first four of 8, 16, 24 and 32
-records and the others of 40. The records are drawn at random in the
-proportions 80 delta records of four 1- or 2-byte deltas, 10 bitmask records
-with 14 to 28 set bits, 6 state records of one to four registers from an
-address below 512, 3 delta records of one to three deltas and 2 pads. Two
-tiles each call one of two shared segments of 30 such records. The memory
-offers a read's first beat 18 to 22 cycles after it takes the request, and
-every ready is high. The rate is the indices over the cycles from the first
-index beat that carries indices to the last, both included.
+The sustained workload (the testbench's ``workload`` case) gives 3.41
+indices a cycle, against the 3.2 required. It has 36 tiles, the first four
+of 8, 16, 24 and 32 records and the others of 40. The records are drawn at
+random in the proportions 80 delta records of four deltas (all 1-byte at
+odds of two in three, else all 2-byte), 10 bitmask records with 14 to 28
+set bits and a 1-, 2- or 4-byte base, 6 state records of one to four
+registers from an address below 512, 3 delta records of one to three 1-,
+2- or 4-byte deltas and 2 pads. Two tiles call one of two shared segments
+of 30 such records. The memory offers a read's first beat 18 to 22 cycles
+after it takes the request, and every ready is high. The rate is the
+indices over the cycles from the first index beat that carries indices to
+the last, both included. The 3.41 is that of the draw that the case holds:
+1,420 records (1,104 four-delta, 168 bitmask, 76 state, 47 short delta and
+25 pads, the segments' 60 among them), the 23rd and 24th tiles each calling
+the second segment after their second record, and 8,088 indices in 2,375
+cycles. That is 5.7 indices a record, where the proportions give about 5.3.
+Other draws of the case's generator give 3.17 to 3.38 indices a cycle (run
+038: 64 draws, median 3.28, two below 3.2).
 
 A chain fetches one chunk a memory round trip, so at a 100-cycle latency
 eight contexts bring about 8 x 56 / 103 = 4.4 payload bytes a cycle, which

@@ -585,8 +585,9 @@ M9 pair, and M8 keeps 4.0 um.
 Release 3.0 runs revision 1.1's RTL at ``clk`` 1.066 ns (938 MHz), for a
 chip that pairs the block with an LPDDR5X-7500 controller, whose DFI clock at
 1:8 is 937.5 MHz. ``cfg_clk`` stays at half of ``clk`` (2.132 ns), and shift
-stays at 10 ns. Latencies in cycles and the rate of 3.41 indices a cycle do
-not change, so the block decodes about 3.2 billion indices a second. The
+stays at 10 ns. Latencies in cycles and the workload case's 3.41 indices a
+cycle do not change, so the block decodes about 3.2 billion indices a
+second. The
 grade is built by the release flow in ``build/fast/flow`` with its own
 settings (``flow/settings/fast.tcl``) and functional constraints
 (``constraints/tld_fast_func.sdc``) on release 2.0's outline, macro rows and

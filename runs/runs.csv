@@ -36,3 +36,4 @@ run,date,commit,stage,clk_period_ns,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area
 035,2026-12-23,ab80657,signoff,1.066,26.4,0.0,9.4,0,0,8995.8,35858,"revision 1.4 (tld_repair) laid out with release 4.1's settings: layout 1 +23.3 ps in the flow but spare reach 17.14 um; north-west corner blockages before placement and before its legalisation moved the layout (+4.9, +3.3 ps), at the route stage's legalisation kept it (+27.4 ps, reach 16.73 um); first whole run with --record on ab80657's build SIGNOFF PASS, 29 passed, faults 20/20, 70.44 mW, drop 0.643%/0.639%"
 036,2026-12-23,c97cbb3,signoff,1.066,26.4,0.0,9.4,0,0,8995.8,35858,"make signoff of six configurations from a clean clone of c97cbb3 (empty build): SIGNOFF PASS for tld_repair (30 passed, lock 2/2, record 20/20, faults 20/20, goals 6/6; 19 + 23 min), tld_spare, tld_gated, tld_fast, tld_compact and tld (30 each); releases 1.0 to 4.1 bit for bit; 100 min, peak 37,571 MiB; release 4.3 final DEF 15d9a391, netlist 369fa43e"
 037,2026-12-23,c4f9f61,release,1.066,26.4,0.0,9.4,0,0,8995.8,35858,"release 4.3: signoff run --release of tld_repair on the run 036 build, SIGNOFF PASS, 30 passed, lock 2/2, record 20/20, faults 20/20, goals 6/6, nothing open, 18 min"
+038,2026-12-23,33f4a3b,study,1.066,,,,,,,,"other draws of the sustained workload: the case made with seeds 1001 to 1064 of its generator on revision 1.4's bench (make repair-workload-draws), 3.166 to 3.381 indices a cycle, median 3.279, two below 3.2 (failed on the rate alone); the case's own draw 3.406 (8,088 indices in 2,375 cycles, 168 bitmask records); revision 1.0 gives the same table"

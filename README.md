@@ -84,7 +84,7 @@ compares, and rebuilt releases 1.0, 2.0, 3.0, 4.0 and 4.1 bit for bit.
 | setup at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | slack at least 0 | +41.4 ps, TNS 0 | +41.3 ps, TNS 0 | +35.1 ps, TNS 0 | +28.3 ps, TNS 0 | +12.0 ps, TNS 0 | +12.5 ps, TNS 0 | +12.5 ps, TNS 0 | +26.4 ps, TNS 0 |
 | hold at SS and FF, 8 ps uncertainty | slack at least 0 | +25.5 ps at SS, +7.4 ps at FF | +25.5 ps at SS, +7.4 ps at FF | +25.7 ps at SS, +6.7 ps at FF | +32.6 ps at SS, +10.7 ps at FF | +28.5 ps at SS, +6.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF | +21.5 ps at SS, +8.8 ps at FF | +33.2 ps at SS, +9.4 ps at FF |
 | shift mode at 10 ns, `scan_en` timed | slack at least 0 | +4.76 ns setup | +4.76 ns setup | +5.05 ns setup | +4.74 ns setup | +4.65 ns setup | +4.61 ns setup | +4.61 ns setup | +1.85 ns setup |
-| indices a cycle on the sustained workload | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 |
+| indices a cycle on the sustained workload (the bench's `workload` case: 8,088 indices in 2,375 cycles) | at least 3.2 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 | 3.41 |
 | branch decode to read request | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
 | target beat to first decoded record | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
 | cells | about 50,000, ceiling 100,000 | 51,881 synthesized; 62,926 placed | 51,943 synthesized; 63,119 placed | 51,943 synthesized; 63,381 placed | 48,751 synthesized; 60,044 placed | 49,228 synthesized; 60,997 placed | 49,228 synthesized; 62,666 placed, 61,517 without the 1,149 spares | 48,991 synthesized (revision 1.3, for the proofs); 62,666 placed, 4 spares taken | 48,176 synthesized; 61,425 placed |
@@ -100,7 +100,10 @@ compares, and rebuilt releases 1.0, 2.0, 3.0, 4.0 and 4.1 bit for bit.
 | power at TT on the workload | at most 75 mW (4.0 to 4.3) | 113.0 mW | 113.0 mW | 112.8 mW | 132.1 mW | 70.0 mW | 70.4 mW | 70.4 mW | 70.4 mW |
 | spare cells | about 78 groups, some 1,000 cells, every cell within about 16 um | none | none | none | none | none | 97 groups, 1,149 cells, 135.2 um2 (1.50% of the cell area), every cell within 16.7 um | 4 taken (groups g012 and g013), 1,145 left | 97 groups, 1,149 cells as in release 4.1, every cell within 16.73 um |
 
-Placed counts leave out taps and fill. The block draws 113.0 mW at TT on
+Placed counts leave out taps and fill. The rate is that of the draw that
+the bench's `workload` case holds (interface specification, section
+Throughput and latency); 64 other draws of the case's generator give 3.17
+to 3.38 indices a cycle, two of them below 3.2 (run 038). The block draws 113.0 mW at TT on
 the workload in 1.0 and 1.1, and 112.8 mW in 2.0, about 96.5 mW of it in the
 macros. Release 3.0 draws 132.1 mW at 938 MHz, 112.7 mW of it in the macros
 at their scaled powers. Release 4.0 draws 70.0 mW, 57.0 mW of it in the
@@ -238,6 +241,7 @@ design.
 | checks | `repair-own-checks`, `repair-equiv`, `repair-check-drop`, `repair-spare-check-fault`, `repair-plan-check` | release 4.1's own checks and spare check on this build, the proof of the final netlist against revision 1.4's RTL, drop shares, the spare check's five faults, and the group list from this level's floorplan against the committed one |
 | CI | `ci-repair` | the function checks, then placement, the proof of the placed netlist, `--early` and the placed-layout checks; the placed spare check (`repair-spare-check-placed`) leaves out the cells in the route stage's blockages, and `repair-spare-check-blockage-fault` moves the boxes, which must fail on the reach |
 | picture | `repair-pictures` | the README's layout |
+| workload draws | `repair-workload-draws` | the sustained workload case made with 64 other seeds of its generator and run on the bench, one row a draw (run 038); a measurement, outside CI and `make signoff` |
 
 ### The spare-cell layout
 
@@ -423,7 +427,7 @@ Every check of the project's own has a `[[fault]]` entry in
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module a file |
 | `tb/`, `tests/cases/` | self-checking testbench, its memory models and its generated cases |
-| `model/` | reference model, case generator, Murphi models |
+| `model/` | reference model, case generator, Murphi models, other draws of the workload case |
 | `eco/` | revision 1.1: the RTL and bench patches, and the ECO's make rules |
 | `fast/` | the 938 MHz grade's design file generator |
 | `gated/` | revision 1.2: the RTL patch and the design file generator |
@@ -443,7 +447,8 @@ Release 4.3 (revision 1.4, level `tld_repair`) is commit c4f9f61 and is
 signed off; its release run (run 037, `--release` on run 036's build)
 passed with nothing open (30 passed, lock 2 of 2, record 20 of 20, faults
 20 of 20, goals 6 of 6). The commits after c4f9f61 change records and
-documents only. Run 035, the
+documents, and add the workload draws of run 038 (`model/workload_draws.py`
+and its make rule), which no stage, check or sign-off run reads. Run 035, the
 level's first whole run with `--record` on its build of commit ab80657,
 gave SIGNOFF PASS (29 passed, faults 20 of 20, goals 6 of 6) with setup
 +26.4 ps at SS, hold +33.2 ps at SS and +9.4 ps at FF, 70.4 mW and drops of
@@ -516,6 +521,13 @@ the integration notes for 4.1.
 
 Open or weak, each written up in `runs/` or `doc/`:
 
+- The 3.41 indices a cycle hold for the draw that the bench's `workload`
+  case holds, which has more bitmask records (168) than the proportions
+  give (about 141) and so 5.7 indices a record against about 5.3. Of 64
+  other draws of the case's generator, two give less than the 3.2 required
+  (3.166 and 3.197) and the bench fails them on the rate alone; the
+  median is 3.28 (run 038). Where the cycles of those draws go was not
+  traced.
 - The dropped-read test hits each of its two windows at one chunk latency
   of its sweep (59 for the tile switch, 134 for the return), with about
   7 cycles to spare on either side for the switch and 6 to 10 for the
